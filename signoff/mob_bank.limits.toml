@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.033]
 
 [power]
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at RTL freeze: 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5704.5

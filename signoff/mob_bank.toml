@@ -36,8 +36,3 @@ output_ns = [-0.020, 0.722]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
-
-# OUTLINE AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-max = 5704.5

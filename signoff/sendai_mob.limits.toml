@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_retirements_per_kcycle"
 min = 4000
+
+# Outline at RTL freeze: 2:1 die from 54% bank utilization
+[[goal]]
+figure = "die_area_um2"
+max = 77618

@@ -106,8 +106,3 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/sendai_mob.bumps.toml"
 built = "build/sendai_mob/bumps.toml"
-
-# OUTLINE AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-max = 77618
