@@ -49,6 +49,13 @@ Scan chain ``c`` of bank ``b`` is on ``scan_in[6*b+c]`` and ``scan_out[6*b+c]``
 ``pclk`` chain. In ``shift`` mode ``clk`` and ``pclk`` both carry the scan
 clock, ``test_mode`` and ``scan_en`` are 1 and both resets are held released.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture) every clock gate is
+open. A bank's entry table then keeps its lines
+while no record, flush or free is taken, so a capture cycle with quiet ports
+leaves the checker's state unchanged. The replay unit's address, data and
+index registers have no enable besides their clock gate, so they follow their
+inputs in every cycle with ``test_mode`` at 1.
+
 Record intake (west)
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -779,6 +779,14 @@ module sendai_mob_tb;
                  change);
   endtask
 
+  // test_mode changes a quarter period after a rising edge, while every clock
+  // gate's latch is closed.
+  task automatic drive_test_mode(bit value);
+    @(cycle_start);
+    #(drive_delay);
+    test_mode = value;
+  endtask
+
   task automatic quiet_ports();
     int guard;
     core.quiet = 1;
@@ -996,6 +1004,7 @@ module sendai_mob_tb;
   task automatic test_refusal();
     longint loads [$];
     longint first, blocker;
+    int guard;
     traffic_off();
     l1d.match_pct = 100;
     l1d.latency_min = 1;
@@ -1235,6 +1244,50 @@ module sendai_mob_tb;
     wait_cycles(3);
     void'(core.alloc_plain());
     wait_cycles(6);
+    retire_all();
+    read_counters();
+
+    // FULL SETS KEPT WHILE THE CLOCK GATES ARE OPEN
+    // test_mode opens every clock gate with scan_en low, as in a scan capture.
+    // No transfer is taken in that window, so every entry must still hold its
+    // line afterwards, and only its line. The loads take indices from 8 up,
+    // so that no entry agrees with an all-zero word.
+    advance_to_index(8);
+    loads.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 2 * WAYS; k++) begin
+        loads.push_back(core.alloc_line(1, make_line(b, k < WAYS ? 0 : SETS - 1, tag_for(300 + 10 * b + k))));
+        core.force_record(loads[loads.size() - 1]);
+      end
+    guard = 0;
+    while (still_waiting(core.forced_records.size() != 0, guard, 300, "records"))
+      @(cycle_start);
+    wait_cycles(6);
+    quiet_ports();
+    drive_test_mode(1);
+    wait_cycles(40);
+    drive_test_mode(0);
+    core.quiet = 0;
+
+    // lookups: a missing line in every full set, then one held line a bank
+    for (int b = 0; b < BANKS; b++) begin
+      core.force_inv(make_line(b, 0, tag_for(400 + b)));
+      core.force_inv(make_line(b, SETS - 1, tag_for(410 + b)));
+    end
+    guard = 0;
+    while (still_waiting(core.forced_invs.size() != 0, guard, 300, "invalidations"))
+      @(cycle_start);
+    wait_cycles(8);
+    read_counters();
+    for (int b = 0; b < BANKS; b++) begin
+      int held;
+      held = (b % 2) * WAYS + b % WAYS;
+      core.force_inv(make_line(b, held < WAYS ? 0 : SETS - 1, tag_for(300 + 10 * b + held)));
+    end
+    guard = 0;
+    while (still_waiting(core.forced_invs.size() != 0, guard, 300, "invalidations"))
+      @(cycle_start);
+    wait_cycles(8);
     retire_all();
     read_counters();
   endtask
