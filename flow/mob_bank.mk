@@ -23,7 +23,8 @@ BANK_SETTINGS = $(BANK_DONT_USE) $(BANK_CORES)
 BANK_SYNTH_INPUTS = $(addprefix rtl/,$(BANK_RTL)) flow/mob_bank/files.mk \
   $(BANK_CONFIG) flow/scripts/synth.tcl constraints/mob_bank.func.sdc
 BANK_FLOORPLAN_INPUTS = $(BANK_KEYS)/synth.key flow/mob_bank/pins.tcl \
-  flow/mob_bank/macros.tcl flow/mob_bank/pdn.tcl flow/scripts/scan_replace.tcl
+  flow/mob_bank/macros.tcl flow/mob_bank/pdn.tcl flow/mob_bank/sram_vias.tcl \
+  flow/scripts/scan_replace.tcl
 BANK_PLACE_INPUTS = $(BANK_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl \
   flow/scripts/repair_placed.tcl flow/scripts/report_placed.tcl
 

@@ -42,6 +42,7 @@ export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BANK_FLOW)/sram_vias.tcl
 export MAX_ROUTING_LAYER = M5
 
 export BANK_STRAP_PITCH = 2.7

@@ -10,9 +10,9 @@ export POST_CTS_TCL = $(SHARED_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # REPAIR
-# Hold keeps 15 ps for the top's flat context, where a bank's hold reads a few
-# ps worse than alone.
-export SETUP_SLACK_MARGIN = 10
+# The margins are kept for the top's flat context, where a bank's internal
+# paths read up to 4.5 ps (setup) and 6 ps (hold) worse than the bank alone.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 

@@ -65,8 +65,9 @@ proc port_net {block name} {
   return $net
 }
 
-# The port buffers from buffer_ports sit between a scan port and its chain,
-# so the chain starts behind the input buffer.
+# Ports are buffered before global placement, while the scan_in ports still
+# have no load, so the stitcher puts a buffer at each one itself. A chain wired
+# straight to its port leaves hold repair without a driver to work on.
 proc chain_source {block name} {
   set net [port_net $block $name]
   set loads {}
@@ -81,7 +82,21 @@ proc chain_source {block name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength $loads] > 0} {
+    utl::error FLW 937 "$name already has [llength $loads] loads that are not a port buffer."
+  }
+
+  regexp {\[([0-9]+)\]} $name -> bit
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] \
+    "scan_in_buffer_$bit"]
+  [$buffer findITerm A] connect $net
+  set chain_net [odb::dbNet_create $block "scan_in_chain_$bit"]
+  [$buffer findITerm Y] connect $chain_net
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr ::scan_in_buffers
+  return $chain_net
 }
 
 # The RTL ties scan_out low, so the tie cell (and any port buffer behind it)
@@ -124,6 +139,7 @@ foreach inst [$block getInsts] {
 }
 
 # STITCHING
+set ::scan_in_buffers 0
 set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file "chain\tscan_in\tscan_out\tclock\tposition\tinstance\tinverted"
 foreach {clock count first} $::env(SCAN_CHAINS) {
@@ -174,6 +190,7 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
   }
 }
 close $file
+utl::info FLW 938 "$::scan_in_buffers scan_in ports given a buffer at the port."
 
 if {[dict size $domains] > 0} {
   utl::error FLW 936 "Scan flops on clocks without chains: [dict keys $domains]"
