@@ -127,6 +127,14 @@ top-eco-run:
 	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/sendai_mob/eco.tcl)
 	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Clock arrivals, tree shape and hold endpoints and buffers by path class on
+# the tree stage's database (scripts/clock_plan_report.tcl).
+TOP_CLOCK_REPORT_STAGE ?= 4_cts
+.PHONY: top-clock-report
+top-clock-report: top-cts
+	$(TOP_LAYOUT_ORFS) REPORT_ODB=$(TOP_CLOCK_REPORT_STAGE).odb REPORT_SDC=$(TOP_CLOCK_REPORT_STAGE).sdc \
+	  run RUN_SCRIPT=$(abspath scripts/clock_plan_report.tcl) | tee $(TOP_WORK)/clock_plan_report.txt
+
 top-floorplan-check: top-place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl

@@ -25,6 +25,9 @@ top, first route         759a6ee routed       +4.5     0        -275.5    0     
 top, M7 over the banks   trial   routed       +8.5     0        -30.5     0        211     1,897 um2 cells; IR 1.41%
 top, pclk tree balanced  4215250 routed       +5.7     0        -29.9     0        263     1,902 um2 cells; IR 1.42%
 top, ECO on scan_in[49]  4df1a4c routed, ECO  +5.5     0        -1.0      0        263     1,902 um2 cells; IR 1.42%; open
+bank, SRAM vias, 20 ps   ccb37dd routed       +8.5     0        +12.2     0        0       2,625 um2 cells; IR 0.27%; PASS
+top, stock tree, probe   4215250 tree         -11.7    --       +25.0     not run  not run 3,313 hold buffers (flow figures)
+top, buffer distance 40  4215250 tree         +8.0     --       +23.2     not run  not run 3,120 hold buffers (flow figures)
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -47,3 +50,7 @@ Records
 * ``mob_bank_route.rst``: the bank's tree, routing and full sign-off runs.
 * ``sendai_mob_route.rst``: the top's tree, routing and full sign-off runs.
 * ``flat_timing.rst``: flat timing across both levels.
+* ``mob_bank_sram_vias.rst``: SRAM supply vias for M4.W.3, setup margin, scan
+  inputs buffered at the port.
+* ``sendai_mob_clock_plan.rst``: hold buffers and endpoints by path class, the
+  top's clock arrivals and the tree settings judged at the tree stage.

@@ -7,6 +7,15 @@ inputs=$3
 strings=$4
 shift 4
 
+# DRY RUN
+# Under make -n the command only prints, so the key must stay as it is.
+make_flags=${MAKEFLAGS:-}
+make_flags=${make_flags%% *}
+if [[ $make_flags != -* && $make_flags == *n* ]]; then
+  "$@"
+  exit 0
+fi
+
 # CONTENT KEY
 # The key covers the content of every input, the settings given as strings,
 # the command itself and the tool versions, never the files' dates.

@@ -1,0 +1,377 @@
+SENDAI-MOB integration notes
+============================
+
+SENDAI-MOB is the speculative-load ordering checker of one core. The chip
+places one ``sendai_mob`` per core. It is a hard macro that contains eight
+copies of the hardened bank ``mob_bank``, the spine logic between them and its
+own power grid up to M9. These notes give what the chip team needs to place,
+clock, reset, test and supply it. Ports and their behaviour are specified in
+*SENDAI-MOB interface*, and the bank port budgets in *SENDAI-MOB bank port
+budgets*.
+
+Unless a figure names another run, layout figures are those of the routed top
+after the ECO (4df1a4c, ``make top-eco``, then ``signoff run
+signoff/sendai_mob.toml``) with the bank of 051742b. Slack and power figures
+rest on the SRAM's typical-only timing and power model, so they are estimates.
+
+Placement in the chip
+---------------------
+
+The outline is a 394 x 197 um rectangle (77,618 um²), frozen at RTL freeze
+from 54% bank utilization (specification, *Targets*). The core is inset by
+1.08 um on every side. The macro is placed in R0. A mirrored placement would
+move the west and east, or the south and north, interfaces to other edges than
+the specification states.
+
+====== ========================================== ===== ========= ====================
+edge   groups                                     pins  layers    position
+====== ========================================== ===== ========= ====================
+west   ``ld_``, ``l1d_``                          296   M4, M6    spine, and just
+                                                                  below it
+south  ``ret_``, ``flush_``, ``clk``, ``rst_n``   187   M5, M7    middle
+east   ``l2_``                                    44    M4, M6    spine
+north  ``apb_``, ``pclk``, ``presetn``,           200   M5, M7    middle, and over
+       ``scan_``, ``test_mode``                                   each bank column
+====== ========================================== ===== ========= ====================
+
+A pin beside a bank row or over a bank column is on M6 or M7, every other
+pin on M4 or M5. ``clk`` and ``rst_n`` stand at the foot of the middle
+channel (x = 197 um), and ``pclk`` and ``presetn`` at its head. The pin order
+of both levels is written by the pin scripts of the floorplan
+(``flow/sendai_mob/pins.tcl`` and ``flow/mob_bank/pins.tcl``).
+
+Inside the macro the banks stand in two rows of four, the south row in R0 and
+the north row in MX, with 10 um channels between them and a 52 um spine
+between the rows (y = 72.5 to 124.5 um).
+
+Process monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's ring-oscillator process monitor goes into a keep-out of
+30 x 24 um centred at 35% of the width and 55% of the height, with a 4 um
+cell-free halo and no routing on M1 to M4 (specification, *Targets*).
+
+============ ======================= ========================
+area         x (um)                  y (um)
+============ ======================= ========================
+keep-out     122.9 to 152.9          96.35 to 120.35
+halo         118.9 to 156.9          92.35 to 124.35
+============ ======================= ========================
+
+The keep-out lies in the spine above bank column 1, and the north row starts
+0.15 um above the halo. The chip team may place the monitor anywhere inside
+the keep-out and route it on M1 to M4 there. Nothing of ours is placed in the
+keep-out or the halo, and no wire of ours is on M1 to M4 over the keep-out.
+Note the following before placing the monitor.
+
+* The halo is a placement blockage only. The top routes on M2 to M4 through
+  the halo, so the monitor's connections cannot enter the keep-out there on
+  M1 to M4 without a change to our routing.
+* Signal wires of the spine cross the keep-out on M5, M6 and M7, and our
+  supply pairs cross it on M5 to M9. The monitor can take its supply from the
+  M5 pairs over it with its own vias.
+
+No tracks are reserved for the monitor's signals. This is open until the chip
+team gives the monitor's pins.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+======== ======================================= ============================
+layer    use inside the macro                    free for the chip
+======== ======================================= ============================
+M1       rails and cell pins                     inside the keep-out only
+M2       rails, bank and spine signals           inside the keep-out only
+M3, M4   bank and spine signals                  inside the keep-out only
+M5       bank signals and supply pins, spine     no
+         signals and supply pairs
+M6, M7   spine signals, also over the banks,     no
+         and supply pairs
+M8, M9   supply pairs, 2.0 um every 25 um        no
+======== ======================================= ============================
+
+The specification keeps M8 and M9 for power. The gaps between our M8 and M9
+pairs carry none of our wires, but the chip routes no signals there.
+
+Clocks
+------
+
+============ ========= ============================================================
+port         period    use
+============ ========= ============================================================
+``clk``      1.111 ns  core clock, 900 MHz at SS, 0.63 V, 100 C
+``pclk``     10 ns     APB clock, asynchronous to ``clk`` in ``func``
+both         10 ns     the 100 MHz scan clock in ``shift``
+============ ========= ============================================================
+
+Both clock ports are timed with a ``BUFx4_ASAP7_75t_R`` driver, as every other
+input.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each bank's Liberty view carries its insertion delay as minimum and maximum
+clock tree paths, and the top's tree reaches every bank clock pin earlier by
+that much. The mean clock arrival at the registers is then as follows (ps).
+
+====================================== ============= ============= =============
+clock pins                             SS            TT            FF
+====================================== ============= ============= =============
+top registers on ``clk``               452.9         333.7         268.4
+top registers on ``pclk``              455.4         337.7         267.7
+bank registers, by bank (flat)         440.5 to      not run       267.5 to
+                                       471.3                       288.9
+bank registers from the bank's own     198.4         144.1         114.4
+clock pin, bank alone
+====================================== ============= ============= =============
+
+The top figures are the sign-off run's mean arrivals. The bank rows come from
+the flat timing run of the same layouts (``make flat-timing`` at 4df1a4c),
+and from the bank's own sign-off run at 051742b. The tree stage of the third
+routed top (4215250, ``make top-cts``, placement parasitics) reported
+253.3 ps at the clock pin of bank 2 at the slow corner.
+
+The bank's Liberty views give these clock tree paths, generated by
+``scripts/liberty_arcs.py`` from ``make bank-views`` on the bank rebuilt with
+single-cut SRAM supply vias at ccb37dd (ps).
+
+======= ============= ======== ======== ======== ========
+corner  condition     min rise min fall max rise max fall
+======= ============= ======== ======== ======== ========
+slow    0.63 V, 100 C 154.8    166.6    193.9    208.5
+fast    0.77 V, 0 C   92.1     91.6     115.8    118.7
+typical 0.70 V, 25 C  114.8    118.3    144.1    150.7
+======= ============= ======== ======== ======== ========
+
+The slow view of 051742b, against which the top was built, gave 158.1 and
+166.8 ps minimum and 194.5 and 209.0 ps maximum.
+
+What the parent tree must meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's port budgets (specification, *Targets*) count from the mean clock
+  arrival at the macro's registers. The parent tree must therefore treat
+  ``clk`` as a sink with the insertion delay in the table above, and clock the
+  registers that face our ports at the same time as that mean.
+* ``pclk`` is asynchronous to ``clk`` in functional use. Its crossings are
+  bounded inside the macro to one ``clk`` period, and the parent needs no
+  relation between the two.
+* In ``shift`` both ports carry one scan clock, and paths between the clk and
+  pclk registers are timed as synchronous. The macro balances its own trees
+  (15 ``BUFx4_ASAP7_75t_L`` at the ``pclk`` port in the routed top), so the
+  pclk registers sit within 3 ps of the clk registers at both corners in the
+  flat run. The parent must bring the scan clock to both ports at the same
+  time. We have not yet measured how much skew between the two ports the
+  shift hold paths tolerate.
+
+Resets
+------
+
+Each domain has an active-low reset with asynchronous assertion and
+synchronized release. Either reset may be asserted alone. The minimum lengths
+are those of *SENDAI-MOB interface*, section *Resets*.
+
+=========== ======= ============ ===============================================
+port        clock   minimum low  while the reset is low
+=========== ======= ============ ===============================================
+``rst_n``   clk     40 ns        ``ld_ready``, ``l2_ready`` and ``ret_ready``
+                                 are low from the assertion, no transfer is
+                                 taken, nothing owed is answered, and an APB
+                                 access completes with PSLVERR
+``presetn`` pclk    60 ns        ``apb_pready`` is low and the access in flight
+                                 is abandoned, while the core ports carry on
+=========== ======= ============ ===============================================
+
+* After ``rst_n`` rises the three ready outputs rise together within eight
+  ``clk`` cycles (six by design), and a transfer in their first high cycle is
+  taken normally.
+* After ``presetn`` rises an access may begin in the first ``pclk`` cycle in
+  which ``presetn`` is sampled high.
+* The flush port has no ready. The core must not present a flush while
+  ``ld_ready`` is low.
+* Each bank gets the top's core-domain reset as a synchronous, active-high
+  ``reset``, registered at its pin like every other input, and leaves reset
+  one cycle after the top.
+* ``rst_n`` is bounded to the synchronizer flops by one ``clk`` period and
+  ``presetn`` by one ``pclk`` period. Neither has a hold check.
+* In ``shift`` both resets are held released and ``test_mode`` bypasses the
+  synchronizers.
+
+Scan
+----
+
+Full scan covers every flop except the reset synchronizers and the first flops
+of the data synchronizers. Chains stay within one clock domain.
+
+============================== ================================ ======= ==================
+chains                         ``scan_in`` and ``scan_out`` bit clock   flops
+============================== ================================ ======= ==================
+bank b, chain c (c = 0 to 5)   6b + c                           clk     221 a chain
+top, 5 chains                  48 to 52                         clk     see below
+top, 1 chain                   53                               pclk    see below
+============================== ================================ ======= ==================
+
+============= =====================================================================
+port          use
+============= =====================================================================
+``scan_en``   scan shift enable, 1 in ``shift``, 0 in functional use
+``test_mode`` enables every clock gate and bypasses the reset synchronizers, 1 in
+              ``shift``, 0 in functional use
+============= =====================================================================
+
+In ``shift`` both clock ports carry the 100 MHz scan clock, ``scan_en`` and
+``test_mode`` are 1, and both resets are held released. The tester drives and
+samples every port at 40% of the scan period (4 ns each way). In functional use
+the scan ports of the clk chains carry the south-edge budget of 555 ps, and
+those of chain 53 the APB budget of 4 ns. Every chain of both
+levels shifts in the scan shift simulation on the placed netlists
+(``make scan-shift-bank scan-shift-top``, in CI). The chains of banks b and
+b + 4 stand on the north edge over their column, and the top's own chains
+beside the middle channel.
+
+Power
+-----
+
+The macro brings its own grid up to M9, and the chip connects its supply at
+the bump sites on M9.
+
+========== ============================== =============== ==============
+layer      shape                          pitch           where
+========== ============================== =============== ==============
+M1, M2     0.018 um rails                 0.54 um         rows
+M5         pairs of 0.12 um, 0.072 um     10.8 um         spine and
+           apart                                          channels
+M5 (bank)  pairs of 0.216 um, 0.072 um    2.7 um          every bank, its
+           apart                                          supply pins
+M6         pairs of 0.288 um, 0.096 um    5.4 um          whole die
+           apart
+M7         pairs of 0.544 um, 0.5 um      5.4 um          whole core
+           apart
+M8, M9     pairs of 2.0 um, 3.6 um apart  25 um           whole die
+========== ============================== =============== ==============
+
+The bump sites are where a column of M9 pairs meets a row of M8 pairs, with
+VDD and VSS alternating as on a checkerboard. There are 128 sites, 64 of each
+net, on a 25 um grid from (14.88, 12.08) um for VDD and (9.28, 37.08) um for
+VSS. They stand in ``signoff/sendai_mob.bumps.toml``, written from the
+routed grid by ``flow/sendai_mob/bumps.tcl``. The IR figures below hold only
+if the chip supplies the macro at these sites.
+
+The static IR limit is 2.5% per rail, assuming 3 mW per SRAM at full activity
+(specification, *Targets*). The drops of the two levels add, so we share it
+out as 0.5% in the bank and 2.0% at the top, 3.5 mV and 14 mV at 0.70 V.
+
+============== ======= ================== ============================
+level          share   drop               run
+============== ======= ================== ============================
+``mob_bank``   0.5%    0.25% (1.72 mV)    051742b, sign-off run
+``sendai_mob`` 2.0%    1.42% (9.96 mV)    4df1a4c, sign-off run
+both           2.5%    1.67%
+============== ======= ================== ============================
+
+At the workload of the testbench, at the typical corner, the macro draws
+142.8 mW, of which 133.8 mW is in the eight banks. A bank alone draws
+16.72 mW, of which 9.92 mW is in its three SRAMs (051742b). Both figures are
+estimates, since the SRAM power is the 3 mW basis added to its typical-only
+Liberty.
+
+Views
+-----
+
+========= ================================== =======================================
+view      level                              source
+========= ================================== =======================================
+GDS       top with the bank's GDS, and bank  ``make top-eco``, ``make bank-final``
+LEF       bank abstract                      ``make bank-views``
+Liberty   bank, slow, fast and typical       ``make bank-views``, from the routed
+                                             bank and its SPEF
+netlist   both levels                        final netlists of the flow
+SPEF      both levels, SS, TT and FF         extraction of the sign-off run
+SDC       both levels, ``func`` and          ``constraints/``
+          ``shift``
+========= ================================== =======================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics. No port arc of the bank's views passes through the
+SRAM, because every port meets a register. Paths inside the bank through the
+SRAM, and every power figure, are estimates.
+
+The bank's port arcs are against its clock pin, which the top's tree reaches
+early by the insertion delay. A negative setup constraint therefore allows the
+data to arrive after the edge at the pin. The tables below are generated by
+``scripts/liberty_arcs.py`` from the same views as the clock tree paths above,
+over every bit and both edges of each group (ps).
+
+======= ====================== ========= ========= ======== ========
+corner  group                  setup min setup max hold min hold max
+======= ====================== ========= ========= ======== ========
+slow    records                -101.7    -61.4     87.5     133.8
+slow    invalidation and marks -94.1     -65.6     95.0     126.5
+slow    flush and free         -97.7     -70.7     100.1    130.4
+slow    reset                  -19.3     -12.1     108.5    117.5
+slow    test controls          87.1      127.1     7.4      89.8
+slow    scan chains            -102.2    -79.5     107.5    140.3
+fast    records                -68.6     -49.6     63.5     89.0
+fast    invalidation and marks -65.3     -52.8     67.1     85.9
+fast    flush and free         -66.8     -52.6     66.2     86.6
+fast    reset                  -15.3     -14.9     70.0     79.1
+fast    test controls          47.6      137.2     13.9     39.7
+fast    scan chains            -65.5     -57.8     72.5     87.8
+typical records                -82.0     -54.2     71.9     103.6
+typical invalidation and marks -76.8     -57.8     77.5     99.3
+typical flush and free         -79.9     -60.9     78.4     102.0
+typical reset                  -17.8     -14.6     83.8     91.9
+typical test controls          63.8      130.2     12.3     59.0
+typical scan chains            -78.0     -64.6     85.3     104.5
+======= ====================== ========= ========= ======== ========
+
+Clock to output at the 4 fF load of the budgets:
+
+======= ====================== ===== =====
+corner  group                  min   max
+======= ====================== ===== =====
+slow    replies                292.0 303.1
+slow    invalidation and marks 291.8 387.3
+slow    scan chains            271.5 309.0
+fast    replies                165.5 169.6
+fast    invalidation and marks 165.9 209.5
+fast    scan chains            156.9 177.0
+typical replies                212.0 217.6
+typical invalidation and marks 212.2 273.4
+typical scan chains            198.5 224.1
+======= ====================== ===== =====
+
+The test controls are ``test_mode`` and ``scan_en``. They reach every clock
+gate and every scan flop of the bank through buffer trees, so their setup
+constraints are positive.
+
+What is open
+------------
+
+The top is not signed off. These items stand in ``signoff/pending`` with their
+figures, and each affects integration as noted.
+
+* DRC rule M4.W.3 at the top, 263 markers on the M4 landings of the bank's V4
+  vias on the SRAM supply bars. The fix changes the bank's SRAM grid, so the
+  bank views, GDS and the top will all change.
+* Hold of -1.0 ps at SS on one endpoint, from the input ``ret_data[7]`` to
+  ``u_retire_check.data_c1[7]_reg``. The south-edge hold budget of 0 ps is not
+  yet met there.
+* Clock slew of 66.7 ps at TT against 60 ps on eight registers of the replay
+  unit.
+* Flat timing fails on the top's own hold, at worst -3.0 ps on the same
+  ``ret_data[7]`` path. Every bank boundary meets.
+
+Further points for the chip team:
+
+* The macro has no abstract or Liberty view of its own yet. Only the bank has
+  views.
+* The top's side of the bank reply path and of the spine broadcast at the fast
+  corner exceed the bank port budgets, as shown in *SENDAI-MOB bank port
+  budgets*. The macro's timing is unaffected, but a bank that spends its whole
+  share would not close.
+* The skew that the parent may leave between ``clk`` and ``pclk`` in
+  ``shift`` is not yet measured.
+* No tracks are reserved for the process monitor's connections.
+* The typical corner and crosstalk are not in the flat timing run, and each
+  SPEF has grounded capacitance only.

@@ -1,0 +1,146 @@
+Top clock plan and hold buffers
+===============================
+
+The third routed top (4215250) took 3,291 hold buffers at its tree stage,
+about a fifth of its 16,171 routed cells. We classified them, and the hold
+endpoints before repair, by path class with ``scripts/clock_plan_report.tcl``
+(``make top-clock-report``). It reads a tree-stage database with the flow's
+SDC and placement parasitics, as the tree stage's repair does, and reports
+register clock arrivals, the tree's shape, hold endpoints under the 25 ps
+margin by class, and each hold buffer by the class of the worst hold path
+through it.
+
+Hold buffers by class
+---------------------
+
+On 4215250's tree-stage database:
+
+========================== =========
+class                      buffers
+========================== =========
+input port to register     1,679
+scan path inside the top   1,353
+top register to top        176
+clk to pclk (``shift``)    57
+scan input port            18
+top register to bank input 7
+pclk to clk                1
+total                      3,291
+========================== =========
+
+Bank outputs into the top take none, and paths into the banks take seven.
+The banks' clock pins are therefore not where the buffers come from.
+
+Hold endpoints before repair
+----------------------------
+
+The same placed database (4215250) was taken through the tree stage again
+with repair left out (flow variant ``probe``). Endpoints under the 25 ps
+margin, with the median offset of their capture clock from the registers'
+mean arrival:
+
+====== ===================== ========= ========= ========== ===============
+corner class                 endpoints worst     median     capture clock
+                                       (ps)      (ps)       from mean (ps)
+====== ===================== ========= ========= ========== ===============
+slow   input port            280       -81.3     -46.4      +14.3
+slow   scan path in top      137       -82.0     +1.4       +12.2
+slow   top register to top   74        -54.2     +0.8       +18.6
+slow   clk to pclk           33        -37.4     -0.5       -0.3
+fast   input port            374       -76.2     -18.3
+fast   scan path in top      1,030     -75.7     +16.8
+fast   top register to top   229       -60.8     +8.8
+fast   top to bank input     26        -26.7     +17.2      (bank pin)
+====== ===================== ========= ========= ========== ===============
+
+Clock arrivals
+--------------
+
+The top's 1,331 ``clk`` registers sit at a mean of 503 ps at the slow corner
+(319 ps at the fast one), because the register tree waits for the banks'
+insertion delay: the banks' clock pins are reached at 307 to 357 ps (204 to
+240 ps fast), and the bank's registers sit a further clock-tree path behind
+them. The 54 ``pclk`` registers sit within 3 ps of each other, 8 ps before
+the ``clk`` mean.
+
+The spread of the 894 ungated registers is the larger finding. At the slow
+corner they run from 54 ps before the mean to 66 ps after it, and the spread
+follows the leaf buffer's place: leaves near the middle of the die (x 107 to
+128 um, y 74 to 94 um) are 35 to 54 ps early, and leaves at the edges, such
+as those at (22, 3) and (5, 80) um, 31 to 66 ps late. The port registers
+stand at the edges, next to their ports. The gated groups (the APB counter
+and the replay unit) sit 7 to 23 ps after the mean.
+
+Cause
+-----
+
+Two things make the input class. The port budgets are fixed at a minimum
+input delay of 0 against the mean arrival, so a port path has no common
+clock path to give back, and the 5% late derate on the capture clock's
+whole latency costs about 25 ps at the slow corner and 16 ps at the fast one,
+with the 8 ps hold uncertainty on top. Then every port register on a late
+edge leaf adds its offset from the mean, 14 ps at the median and up to 66 ps.
+The scan class is the tree's skew between chain neighbours on different
+leaves, where ``QN`` to ``SI`` has almost no delay to absorb it. The banks'
+pins and the offset between the banks' registers and the top's do not make
+any class: bank outputs need no buffer, and paths into the banks need seven.
+
+Moving the top's registers earlier than the banks' would cut the derated
+latency, but every path into a bank would then lose hold by the same amount
+(their worst is +11.2 ps at the fast corner in flat timing) and the paths
+out of the banks their setup (+100.4 ps), so the offset stays at zero.
+
+Tree settings judged at the tree stage
+--------------------------------------
+
+Each variant was built from the same placed database with the current bank
+views (ccb37dd) and measured by the same script. Before repair,
+``-balance_levels`` alone and a smaller clustering diameter (25 um, 16
+sinks) left the spread as it was (-60 to +60 ps in 20 ps bins at the slow
+corner). Buffers every 40 um along the trunk and 20 um from each branching
+point drove the long branches to the edges and narrowed it.
+
+=============================== ============ ================ ================
+figure (tree stage, placement   stock tree   buffer distance  as before, hold
+parasitics)                                  40 um, branch    margin 15 ps
+                                             20 um
+=============================== ============ ================ ================
+hold buffers                    3,313        3,120            1,878
+of which input port             1,689        1,571            1,267
+of which scan path in top       1,356        1,322            463
+register mean arrival, SS / FF  502 / 319 ps 524 / 326 ps     524 / 326 ps
+ungated spread at SS, 20 ps     -60 to +60   -40 to +20       -40 to +20
+bins holding 98% of registers
+worst setup after repair        -11.7 ps     +8.0 ps          +7.9 ps
+worst hold after repair         +25.0 ps     +23.2 ps         +15.0 ps
+=============================== ============ ================ ================
+
+The buffer distance is in ``flow/sendai_mob/layout.mk`` for the next top
+build. It narrows the spread and recovers setup at the tree stage, but it
+saves only 6% of the hold buffers, because the input class rests on the
+derated latency, which it does not shorten.
+
+Hold margin
+-----------
+
+The margin is the gap between the flow's hold and sign-off's on the worst
+endpoints. The first routed top repaired to 10 ps and sign-off found
+-17.6 ps at the fast corner (a gap of 27.6 ps). The third repaired to 25 ps
+and sign-off found -1.0 ps on ``ret_data[7]`` (26 ps). A 15 ps margin would
+halve the buffers, as the table shows, but both measurements say that it
+would leave misses at sign-off, so the margin stays at 25 ps until that gap
+is narrowed.
+
+Not done
+--------
+
+* The top has not been rebuilt with the new tree settings, so the before and
+  after figures of routed cells, insertion delay after routing, worst hold and
+  setup at sign-off and clock slew at TT are still to be measured.
+* The report read after repair shows hold misses (-21.3 ps worst at the fast
+  corner on the stock tree) where the flow's own repair ended at +25.0 ps.
+  The two sessions load the design differently and the difference has not
+  been found, so the after-repair endpoint figures of the report are not
+  used here.
+* Shortening the derated latency needs a faster trunk to the bank pins or a
+  shorter tree inside the bank. Neither was tried.

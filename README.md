@@ -13,10 +13,11 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Both levels are routed to GDS. The bank is **signed off** (`SIGNOFF PASS`).
-The top is **not signed off**: its last full sign-off run is open on DRC,
-one hold endpoint and clock slew, each listed under Status and in
-`signoff/pending`.
+Both levels are routed to GDS. The bank is **signed off** (`SIGNOFF PASS`,
+ccb37dd). The top is **not signed off**: its last full sign-off run (4df1a4c,
+built against the earlier bank of 051742b) is open on DRC, one hold endpoint
+and clock slew, each listed under Status and in `signoff/pending`. It has not
+yet been built against the bank of ccb37dd.
 
 ## Targets and measured results
 
@@ -25,8 +26,8 @@ model, so they are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +7.1 ps, hold +13.6 ps; top: setup +5.5 ps, hold -1.0 ps at one endpoint (open) | bank 051742b `signoff run signoff/mob_bank.toml`; top 4df1a4c (4215250 routed, then `make top-eco`) `signoff run signoff/sendai_mob.toml` |
-| scan shift at 100 MHz | no miss | bank: setup +3,268 ps, hold +13.6 ps; top: setup +5,260 ps, hold -1.0 ps on the same path | as above |
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.5 ps, hold +12.2 ps; top: setup +5.5 ps, hold -1.0 ps at one endpoint (open) | bank ccb37dd `signoff run signoff/mob_bank.toml`; top 4df1a4c (4215250 routed, then `make top-eco`) `signoff run signoff/sendai_mob.toml` |
+| scan shift at 100 MHz | no miss | bank: setup +3,257 ps, hold +12.2 ps; top: setup +5,260 ps, hold -1.0 ps on the same path | as above |
 | flat timing across both levels | one set of bank budgets holds in all eight placed banks | every path into, out of and inside the eight banks meets both modes at both corners (worst: setup +2.6 ps inside bank 7, hold +7.9 ps); the run fails on the top's own hold, at worst -3.0 ps (`ret_data[7]`, shift, slow) | 4df1a4c `make flat-timing` (`runs/flat_timing.rst`) |
 | record throughput | 3,000 per kcycle | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | as above |
@@ -40,10 +41,10 @@ model, so they are estimates.
 | keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make top-floorplan-check` |
 | SLVT share | at most 32% of cells | bank 1.1%, top 10.9%, all levels 2.0% | `make check-targets` on 051742b and 4df1a4c |
 | layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | floorplan checks; `routing` of both sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.25%, top 1.42% (1.67% together) | bank 051742b; top 4df1a4c; `make check-targets` |
-| DRC, LVS | clean | bank clean; top LVS clean, DRC 263 markers of rule M4.W.3 (open); the deck samples windows at both levels | bank 051742b, top 4df1a4c sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.42% (1.69% together) | bank ccb37dd; top 4df1a4c; `make check-targets` |
+| DRC, LVS | clean | bank clean; top LVS clean, DRC 263 markers of rule M4.W.3 (open; the bank of ccb37dd removes their cause, see `runs/mob_bank_sram_vias.rst`); the deck samples windows at both levels | bank ccb37dd, top 4df1a4c sign-off runs |
 | RTL coverage of the bench | 90% of lines and branches | bank 100% / 100%, top 100% / 98.6% | `signoff run --only coverage` at both levels, in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | e70215b `signoff run --only bench,mutants` at both levels |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | bank f120886 `signoff run signoff/mob_bank.toml --only bench,coverage,mutants`; top e70215b |
 | no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI |
 | scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top`, in CI on the placed netlists |
 
@@ -63,8 +64,14 @@ Open, each with its figure in `signoff/pending` and its diagnosis in
 
 - DRC rule M4.W.3 at the top: 263 markers on the M4 landings of the bank's
   V4 vias on the SRAM supply bars (0.096 um tall, four times the minimum
-  width). The bank's own run does not judge the rule. The fix changes the
-  bank's SRAM grid and needs a new bank and top.
+  width). The bank's own run does not judge the rule. The bank of ccb37dd
+  lands each bar on a single-cut via with a 0.072 um landing and passes its
+  sign-off run; the top has still to be built and judged against it.
+- Hold buffering: the top's tree stage adds about 3,300 hold buffers, half
+  on input ports and four tenths on scan paths. The cause is the derated
+  latency of about 500 ps behind a port's fixed budget and the register
+  tree's skew by distance (`runs/sendai_mob_clock_plan.rst`). The next top
+  build uses buffers every 40 um along the tree, judged at the tree stage.
 - Hold of -1.0 ps at SS on one endpoint (`ret_data[7]` to
   `u_retire_check.data_c1[7]_reg`). The ECO stage (`make top-eco`) fixed the
   -29.9 ps at `scan_in[49]`, whose port the scan stitcher had wired straight
