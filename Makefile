@@ -7,6 +7,7 @@ include flow/sendai_mob.mk
 include flow/reset_x.mk
 include flow/scan_shift.mk
 include flow/flat_timing.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci ci-function ci-flow ci-early ci-own ci-scan model

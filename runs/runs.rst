@@ -54,3 +54,4 @@ Records
   inputs buffered at the port.
 * ``sendai_mob_clock_plan.rst``: hold buffers and endpoints by path class, the
   top's clock arrivals and the tree settings judged at the tree stage.
+* ``handoff.rst``: the hand-off views and pin order, first read-back.

@@ -82,6 +82,13 @@ Open, each with its figure in `signoff/pending` and its diagnosis in
   `ret_data[7]` path and -0.2 ps on one scan path; every bank boundary meets
   in all eight placed copies.
 
+Hand-off: `make handoff` writes the views of both levels to
+`build/handoff/` and reads each one back (`runs/handoff.rst`), and
+`make pin-order` writes `doc/pins_*.csv`. On the current databases every
+view reads back except the top's GDS, which still holds the earlier bank.
+Budgets and integration notes are in `doc/budgets.rst` and
+`doc/integration.rst`.
+
 No `tool:` row stands: the sign-off command served both levels. The typical
 corner and crosstalk are not in the flat timing run.
 
