@@ -96,9 +96,10 @@ Tree settings judged at the tree stage
 Each variant was built from the same placed database with the current bank
 views (ccb37dd) and measured by the same script. Before repair,
 ``-balance_levels`` alone and a smaller clustering diameter (25 um, 16
-sinks) left the spread as it was (-60 to +60 ps in 20 ps bins at the slow
-corner). Buffers every 40 um along the trunk and 20 um from each branching
-point drove the long branches to the edges and narrowed it.
+sinks) left the spread as it was. Buffers every 40 um along the trunk and
+20 um from each branching point brought the early leaves about 20 ps nearer
+the mean and left the late side where it was, apart from 11 registers that
+came out 80 to 110 ps late.
 
 =============================== ============ ================ ================
 figure (tree stage, placement   stock tree   buffer distance  as before, hold
@@ -109,16 +110,17 @@ hold buffers                    3,313        3,120            1,878
 of which input port             1,689        1,571            1,267
 of which scan path in top       1,356        1,322            463
 register mean arrival, SS / FF  502 / 319 ps 524 / 326 ps     524 / 326 ps
-ungated spread at SS, 20 ps     -60 to +60   -40 to +20       -40 to +20
-bins holding 98% of registers
+range at SS holding 99% of the  -60 to +40   -40 to +40       -40 to +40
+registers, ps from the mean
 worst setup after repair        -11.7 ps     +8.0 ps          +7.9 ps
 worst hold after repair         +25.0 ps     +23.2 ps         +15.0 ps
 =============================== ============ ================ ================
 
 The buffer distance is in ``flow/sendai_mob/layout.mk`` for the next top
-build. It narrows the spread and recovers setup at the tree stage, but it
-saves only 6% of the hold buffers, because the input class rests on the
-derated latency, which it does not shorten.
+build, for the setup it recovers at the tree stage (+8.0 against -11.7 ps).
+It saves only 6% of the hold buffers, because the input class rests on the
+derated latency and the late edge leaves, which it does not move. The 11
+late registers must be looked at on the next build.
 
 Hold margin
 -----------
