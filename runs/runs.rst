@@ -34,6 +34,10 @@ The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
 the bank's port budget. It was kept only in a scratch folder and decided the
 soft blockages over the bank rows (``sendai_mob_place_spine.rst``).
 
+CI: ``.ci/run`` on a clean clone of 4e8648c, with an empty HOME and
+``CI=true``, passed in 1,120 s (the stop of 41ac7f1 passed CI in 1,015 s).
+Every check that ``make ci`` ran before still runs.
+
 Records
 -------
 

@@ -110,6 +110,8 @@ checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
+A rehearsal on a clean clone of 4e8648c, with an empty HOME and CI=true,
+passed in 18 minutes 40 seconds (1,120 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
