@@ -108,3 +108,13 @@ signoff: bank-views top-eco
 	  check-final check-targets
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/mob_bank/report.json
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/sendai_mob/report.json
+
+# LAYOUT PICTURES
+# The committed pictures of the final layouts (scripts/layout_picture.sh).
+.PHONY: pictures
+pictures:
+	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb doc/layout_small.png 600 300 \
+	  $(abspath $(TOP_BANK_LEF))
+	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb runs/sendai_mob_routed.png 1400 700 \
+	  $(abspath $(TOP_BANK_LEF))
+	ROUTING=1 scripts/layout_picture.sh $(BANK_RESULTS)/6_final.odb runs/mob_bank_routed.png 1000 800

@@ -36,9 +36,14 @@ north  ``apb_``, ``pclk``, ``presetn``,           200   M5, M7    middle, and ov
 
 A pin beside a bank row or over a bank column is on M6 or M7, every other
 pin on M4 or M5. ``clk`` and ``rst_n`` stand at the foot of the middle
-channel (x = 197 um), and ``pclk`` and ``presetn`` at its head. The pin order
-of both levels is written by the pin scripts of the floorplan
-(``flow/sendai_mob/pins.tcl`` and ``flow/mob_bank/pins.tcl``).
+channel (x = 197 um), and ``pclk`` and ``presetn`` at its head. The pins are
+placed by the floorplan's pin scripts (``flow/sendai_mob/pins.tcl`` and
+``flow/mob_bank/pins.tcl``). The pin order as built is in the generated
+tables ``doc/pins_sendai_mob.csv`` and ``doc/pins_mob_bank.csv``, with each
+port's edge, layer and position, and for the bank its edge in the south (R0)
+and north (MX) rows. ``make pin-order`` writes them from the final databases
+and fails if an interface leaves its stated edge or a bank pin does not face
+the spine.
 
 Inside the macro the banks stand in two rows of four, the south row in R0 and
 the north row in MX, with 10 um channels between them and a 52 um spine
@@ -278,23 +283,33 @@ Liberty.
 Views
 -----
 
+``make handoff`` writes every view from the final databases into
+``build/handoff/``, with a manifest of sizes and SHA-256 sums, and reads each
+back once in the tool that a user would load it into.
+
 ========= ================================== =======================================
 view      level                              source
 ========= ================================== =======================================
-GDS       top with the bank's GDS, and bank  ``make top-eco``, ``make bank-final``
+GDS       top with the bank's GDS merged,    ``make top-eco``, ``make bank-final``
+          and bank
 LEF       bank abstract                      ``make bank-views``
-Liberty   bank, slow, fast and typical       ``make bank-views``, from the routed
-                                             bank and its SPEF
-netlist   both levels                        final netlists of the flow
-SPEF      both levels, SS, TT and FF         extraction of the sign-off run
-SDC       both levels, ``func`` and          ``constraints/``
-          ``shift``
+Liberty   bank, slow, fast and typical       ``make bank-views``, one corner a
+                                             session, from the routed bank and its
+                                             SPEF, without the driving cell
+netlist   both levels                        written from the final databases
+SPEF      both levels                        extracted from the final databases
+SDC       both levels, ``func`` and          ``constraints/`` read on the routed
+          ``shift``                          netlist and written resolved
 ========= ================================== =======================================
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-carry the same parasitics. No port arc of the bank's views passes through the
-SRAM, because every port meets a register. Paths inside the bank through the
-SRAM, and every power figure, are estimates.
+The committed SDCs measure each port budget from the registers' mean clock
+arrival with a helper of the sign-off installation. The handed-off SDCs are
+written after reading them on the routed netlist with its SPEF at the slow
+corner, so each budget names its reference register pin and the files need
+no helper. The kit has one set of extraction rules, so each level has one
+SPEF for every timing corner, without coupling. No port arc of the bank's
+views passes through the SRAM, because every port meets a register. Paths
+inside the bank through the SRAM, and every power figure, are estimates.
 
 The bank's port arcs are against its clock pin, which the top's tree reaches
 early by the insertion delay. A negative setup constraint therefore allows the

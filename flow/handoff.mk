@@ -34,12 +34,12 @@ define handoff_session
 	test "$$(cat $(HANDOFF_WORK)/$(1).status)" = 0
 endef
 
-.PHONY: handoff handoff-run handoff-copy handoff-write handoff-read handoff-fault
+.PHONY: handoff handoff-run handoff-copy handoff-write handoff-sdc handoff-read handoff-fault
 
 handoff: bank-views top-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-run
 
-handoff-run: handoff-copy handoff-write pin-order-run
+handoff-run: handoff-copy handoff-write handoff-sdc pin-order-run
 	cp doc/pins_mob_bank.csv $(HANDOFF_BANK)/
 	cp doc/pins_sendai_mob.csv $(HANDOFF_TOP)/
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 -k handoff-read
@@ -69,9 +69,7 @@ handoff-copy:
 	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF_BANK)/mob_bank.gds
 	cp $(BANK_VIEWS)/mob_bank.lef $(HANDOFF_BANK)/mob_bank.lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(BANK_VIEWS)/mob_bank_$(corner).lib $(HANDOFF_BANK)/;)
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/mob_bank.$(mode).sdc $(HANDOFF_BANK)/;)
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_TOP)/sendai_mob.gds
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/sendai_mob.$(mode).sdc $(HANDOFF_TOP)/;)
 
 # NETLISTS AND PARASITICS
 # Written from the final databases, one session a level.
@@ -88,6 +86,26 @@ handoff-write: handoff-copy
 	  $(HANDOFF_WRITE) > $(HANDOFF_WORK)/write_sendai_mob.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/write_sendai_mob.log; exit 1; }
 	grep '^handoff write' $(HANDOFF_WORK)/write_sendai_mob.log
+
+# CONSTRAINTS
+# Each mode's SDC resolved on the routed netlist and its SPEF at the slow
+# corner, so that every port budget names its reference register pin.
+HANDOFF_SDC_SESSIONS = $(foreach level,mob_bank sendai_mob,$(foreach mode,$(HANDOFF_MODES),$(level)-$(mode)))
+HANDOFF_SDC_LIBS_mob_bank = $(HANDOFF_LIBS_slow)
+HANDOFF_SDC_LIBS_sendai_mob = $(HANDOFF_LIBS_slow) $(HANDOFF_BANK)/mob_bank_slow.lib
+
+handoff-sdc: handoff-write
+	$(foreach session,$(HANDOFF_SDC_SESSIONS),$(call handoff_sdc,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session)))))
+
+define handoff_sdc
+	SDC_DESIGN=$(1) SDC_MODE=$(2) SDC_LIBS='$(HANDOFF_SDC_LIBS_$(1))' \
+	  SDC_NETLIST=$(HANDOFF)/$(1)/$(1).v SDC_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	  SDC_SOURCE=constraints/$(1).$(2).sdc SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+	  sta -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc-$(1)-$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/sdc-$(1)-$(2).log; exit 1; }
+	grep '^HANDOFF SDC' $(HANDOFF_WORK)/sdc-$(1)-$(2).log
+
+endef
 
 # READ-BACK
 # OpenSTA for each level, mode and corner, KLayout for each GDS and OpenROAD
@@ -152,8 +170,11 @@ pin-order-run:
 # Run after make handoff. Each damaged copy must fail its own read-back with
 # the expected message: a SPEF cut short, a SPEF without the clock net, a
 # netlist cell with no Liberty view, the abstract without the pin
-# parity_error, a GDS cut short, and the top with l2_ready moved from the
-# east edge to the west and bank 5 placed unmirrored in the north row.
+# parity_error, a GDS cut short, a bank GDS with one shape less than the
+# bank merged into the top, the top with l2_ready moved from the east
+# edge to the west and bank 5 placed unmirrored in the north row, and the
+# committed top SDC, which still sources the port-budget helper, taken for a
+# resolved one.
 HANDOFF_FAULT_TIMING = READ_DESIGN=mob_bank READ_MODE=func READ_CORNER=slow \
   READ_SDC=$(HANDOFF_BANK)/mob_bank.func.sdc READ_LIBS='$(HANDOFF_LIBS_slow)' \
   READ_REPORT=$(HANDOFF_FAULT)/timing.rpt
@@ -192,6 +213,12 @@ handoff-fault:
 	  --facts $(HANDOFF_WORK)/sendai_mob.facts --empty-allowed fakeregfile_32x46 > $(HANDOFF_FAULT)/gds.log 2>&1
 	grep '^FAIL ' $(HANDOFF_FAULT)/gds.log
 	grep -q '^HANDOFF GDS READ sendai_mob FAIL$$' $(HANDOFF_FAULT)/gds.log
+	$(HANDOFF_PYTHON) tests/faults/damage_gds.py $(HANDOFF_BANK)/mob_bank.gds mob_bank $(HANDOFF_FAULT)/mob_bank.gds
+	! $(HANDOFF_PYTHON) scripts/handoff_read_gds.py --gds $(HANDOFF_TOP)/sendai_mob.gds \
+	  --facts $(HANDOFF_WORK)/sendai_mob.facts --empty-allowed fakeregfile_32x46 \
+	  --same-cell mob_bank=$(HANDOFF_FAULT)/mob_bank.gds > $(HANDOFF_FAULT)/gds_same.log 2>&1
+	grep '^FAIL ' $(HANDOFF_FAULT)/gds_same.log
+	grep -q '^FAIL  same mob_bank ' $(HANDOFF_FAULT)/gds_same.log
 	GOOD_ODB=$(HANDOFF_TOP_ODB) BAD_ODB=$(abspath $(HANDOFF_FAULT))/sendai_mob.odb \
 	  openroad -no_init -threads 1 -exit tests/faults/damage_pins.tcl > $(HANDOFF_FAULT)/damage_pins.log 2>&1
 	! PIN_BANK_ODB=$(HANDOFF_BANK_ODB) PIN_TOP_ODB=$(abspath $(HANDOFF_FAULT))/sendai_mob.odb \
@@ -200,4 +227,8 @@ handoff-fault:
 	grep '^FAIL ' $(HANDOFF_FAULT)/pins.log
 	grep -q '^FAIL  top_edges .*l2_ready (L2 agent) on W, stated E' $(HANDOFF_FAULT)/pins.log
 	grep -q '^FAIL  bank_facing  288 placed pins not facing the spine .*g_bank.5.\.u_bank (R0) on N, spine S' $(HANDOFF_FAULT)/pins.log
+	! SDC_DESIGN=sendai_mob SDC_MODE=func SDC_OUT=constraints/sendai_mob.func.sdc \
+	  sta -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_FAULT)/sdc.log 2>&1
+	grep '^FAIL ' $(HANDOFF_FAULT)/sdc.log
+	grep -q '^FAIL sendai_mob func: the SDC sources another file$$' $(HANDOFF_FAULT)/sdc.log
 	@echo "handoff-fault: every damaged view failed its read-back"

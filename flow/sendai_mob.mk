@@ -112,7 +112,7 @@ top-final: top-route bank-final
 # sign-off run, written as the flow variant eco, whose report and GDS stages
 # then run as usual. Sign-off reads the variant's results.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sendai_mob/eco
-TOP_ECO_INPUTS = $(TOP_KEYS)/final.key flow/sendai_mob/eco.tcl
+TOP_ECO_INPUTS = $(TOP_KEYS)/final.key flow/sendai_mob/eco.tcl flow/sendai_mob/eco_extract.tcl
 .PHONY: top-eco top-eco-run
 
 top-eco: top-final
@@ -124,6 +124,9 @@ top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_eco_start.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_eco_start.spef \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_init -threads $(TOP_CORES) -exit flow/sendai_mob/eco_extract.tcl
 	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/sendai_mob/eco.tcl)
 	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -33,6 +33,9 @@ def cell_digest(layout, cell):
         info = layout.get_info(index)
         texts = sorted(str(shape.polygon if shape.is_polygon() or shape.is_box() or shape.is_path() else shape)
                        for shape in cell.shapes(index).each())
+        # A layer that only the other layout uses appears here empty.
+        if not texts:
+            continue
         shapes += len(texts)
         digest.update(f"{info.layer}/{info.datatype} {len(texts)}\n".encode())
         for text in texts:

@@ -64,6 +64,109 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 971 "$name buffered at the port and at its first flop."
 }
 
+# PARASITICS
+# The routed wires, extracted beforehand (eco_extract.tcl), are read at each
+# corner, since a SPEF read once leaves the fast corner's hold a few ps off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+}
+
+# CLOCK SLEW
+# Hold buffers legalized among a buffer's registers can leave some of them
+# far from it, over the 60 ps clock slew limit of the typical corner. Their
+# buffer is swapped for the strongest of the tree, and where it already is,
+# a buffer of their own is placed among them. Slew is judged at the slow
+# corner, where it is larger than at the typical one, with 5 ps to spare.
+set slew_limit 55
+set strongest BUFx12_ASAP7_75t_L
+for {set round 1} {$round <= 2} {incr round} {
+  set over [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ne "mob_bank" && [get_property $pin slew_max] > $slew_limit} {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        dict lappend over $driver $pin
+      }
+    }
+  }
+  if {![dict size $over]} {
+    break
+  }
+  dict for {driver pins} $over {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {[[$inst getMaster] getName] ne $strongest} {
+      replace_cell [$inst getName] $strongest
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend touched [$iterm getNet]
+        }
+      }
+      utl::info FLW 973 [format "%s to %s for %d registers up to %.1f ps." \
+        [$inst getName] $strongest [llength $pins] $worst]
+    } else {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $pins] / double($units)}] \
+        [expr {$sum_y / [llength $pins] / double($units)}]]
+      set net [[$inst findITerm Y] getNet]
+      insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name eco_clock_[$inst getName] -net_name eco_clock_net_[$inst getName]
+      lappend touched $net
+      foreach iterm [$net getITerms] {
+        set owner [$iterm getInst]
+        if {[string match eco_clock_* [$owner getName]]} {
+          lappend touched [[$owner findITerm Y] getNet]
+        }
+      }
+      utl::info FLW 974 [format "%d registers of %s up to %.1f ps on a buffer of their own." \
+        [llength $pins] [$inst getName] $worst]
+    }
+  }
+}
+set over_limit 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ne "mob_bank" && [get_property $pin slew_max] > $slew_limit} {
+    incr over_limit
+  }
+}
+utl::info FLW 975 "$over_limit register clock pins over $slew_limit ps at the slow corner."
+
+# HOLD
+# Hold is repaired against the extracted wires with a small margin, and setup
+# keeps its own. Every cell that the repair adds has its nets routed again.
+set hold_margin 5
+set setup_margin 5
+report_worst_slack -min
+report_worst_slack -max
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+utl::info FLW 972 "$added cells added by hold repair."
+report_worst_slack -min
+report_worst_slack -max
+
 # LEGALIZE AND ROUTE
 detailed_placement
 foreach inst $frozen {
