@@ -76,9 +76,10 @@ Output widths are at ``WAYS`` = 3. In ``shift`` the bank's SDC holds
 The bank's side
 ---------------
 
-The bank's own sign-off run times it against these budgets alone. At 051742b
-(``signoff run signoff/mob_bank.toml``, ``SIGNOFF PASS``) the worst slack of a
-path that starts or ends at a port of each group was as follows, in ``func``.
+The bank's own sign-off run times it against these budgets alone. In the run
+of ccb37dd (``signoff run signoff/mob_bank.toml``, ``SIGNOFF PASS``) the
+worst slack of a path that starts or ends at a port of each group was as
+follows, in ``func``.
 
 ====================== ============== ============== ============== ==============
 group                  inputs, setup  inputs, hold   outputs, setup outputs, hold
@@ -94,10 +95,10 @@ test and scan          +8.5           +16.5          +196.7         +12.4
 
 The +8.5 ps is ``scan_en`` to the SE pins of the bypass registers in
 ``u_lookup``, which carries the whole 722 ps although ``scan_en`` is static
-in functional use. In ``shift`` every setup slack is above +3,257 ps and the
-hold slacks equal those above. The bank uses little of its share on the
-functional ports, because every input meets a flop at the pin and every
-output leaves one.
+in functional use. It is also the bank's worst setup slack. In ``shift``
+every setup slack is above +3,257 ps and the hold slacks equal those above.
+The bank uses little of its share on the functional ports, because every
+input meets a flop at the pin and every output leaves one.
 
 Flat timing in the eight placed banks
 -------------------------------------
@@ -105,12 +106,11 @@ Flat timing in the eight placed banks
 The budgets are shown to hold by flat timing across both levels, in which the
 top's routed netlist is linked with the routed bank netlist in all eight
 instances, each with its own SPEF path. The figures below come from
-``make flat-timing`` on the sign-off layouts of the bank (051742b) and of the
-top after the ECO (4df1a4c), recorded at 41ac7f1 in the run record *Flat
-timing across both levels*, section *After the ECO (4df1a4c)*. The tables are
-the per-bank sections of that run's report, in ps. A slack marked (est)
-rests on a path through the SRAM's typical-only timing model and is an
-estimate.
+``make flat-timing`` at 7656ee1 on the sign-off layouts of the bank (ccb37dd)
+and of the top after the ECO (7656ee1), as recorded in the run record *Flat
+timing across both levels*. The tables are the per-bank sections of that
+run's report, in ps. A slack marked (est) rests on a path through the SRAM's
+typical-only timing model and is an estimate.
 
 Into a bank is any path through one of its input pins, out of a bank any path
 through one of its output pins, and inside a bank any path that starts and
@@ -122,14 +122,14 @@ north row (MX), in columns from west to east.
 ==== =========== ============= ============= ========== ============ ============
 bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
 ==== =========== ============= ============= ========== ============ ============
-0    +202.7      +109.9        +7.6          +63.9      +144.1       +35.6
-1    +230.4      +193.5        +7.6          +51.0      +172.3       +35.6
-2    +231.1      +126.7        +8.1          +73.1      +171.2       +35.6
-3    +190.5      +100.5        +6.3          +67.9      +142.2       +35.6
-4    +232.9      +123.6        +6.8          +69.8      +142.6       +35.6
-5    +197.9      +235.0        +8.4          +69.6      +132.8       +35.6
-6    +208.7      +135.4        +8.5          +68.7      +170.9       +35.6
-7    +172.6      +112.5        +2.6          +93.7      +146.8       +35.6
+0    +219.7      +182.1        +12.9         +76.9      +107.2       +38.4
+1    +194.6      +207.3        +9.2          +76.6      +153.7       +38.2
+2    +120.2      +158.9        +14.9         +74.5      +179.6       +38.4
+3    +75.9       +81.2         +8.5          +66.5      +138.6       +37.5
+4    +238.5      +221.6        +12.9         +61.5      +126.8       +38.4
+5    +192.3      +247.2        +11.6         +79.7      +122.1       +38.4
+6    +112.3      +193.8        +13.5         +80.8      +130.4       +38.4
+7    +47.8       +118.7        +7.0          +78.3      +149.3       +36.1
 ==== =========== ============= ============= ========== ============ ============
 
 ``func``, fast corner (FF):
@@ -137,14 +137,14 @@ bank into, setup out of, setup inside, setup into, hold out of, hold inside, hol
 ==== =========== ============= ============= ========== ============ ============
 bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
 ==== =========== ============= ============= ========== ============ ============
-0    +325.0      +377.0        +409.2 (est)  +33.1      +80.9        +12.2
-1    +347.2      +362.2        +409.0 (est)  +18.4      +92.2        +12.0
-2    +361.4      +350.8        +409.5 (est)  +11.2      +92.5        +12.5
-3    +331.2      +358.9        +407.7 (est)  +17.6      +89.5        +11.0
-4    +357.1      +390.0        +408.4 (est)  +29.7      +78.4        +11.5
-5    +348.2      +366.5        +409.7 (est)  +28.7      +64.4        +12.7
-6    +357.1      +389.3        +410.4 (est)  +23.2      +86.8        +13.1
-7    +358.8      +369.7        +404.5 (est)  +16.2      +89.2        +7.9
+0    +339.6      +388.3        +421.2 (est)  +43.3      +58.1        +11.3
+1    +313.6      +315.4        +418.0 (est)  +6.5       +100.2       +8.5
+2    +373.2      +342.3        +422.4 (est)  +18.1      +102.7       +12.7
+3    +328.8      +341.9        +417.4 (est)  +1.9       +88.2        +8.0
+4    +353.9      +382.7        +421.1 (est)  +31.1      +74.9        +11.3
+5    +346.8      +371.5        +419.7 (est)  +24.6      +64.2        +10.1
+6    +348.3      +387.1        +421.4 (est)  +21.8      +68.0        +11.5
+7    +376.9      +352.6        +415.9 (est)  +8.6       +97.3        +6.5
 ==== =========== ============= ============= ========== ============ ============
 
 ``shift``, slow corner:
@@ -152,14 +152,14 @@ bank into, setup out of, setup inside, setup into, hold out of, hold inside, hol
 ==== =========== ============= ============= ========== ============ ============
 bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
 ==== =========== ============= ============= ========== ============ ============
-0    +5,654.9    +5,727.3      +8,896.6      +61.6      +146.4       +35.6
-1    +5,682.5    +5,690.0      +8,896.6      +48.7      +174.6       +35.6
-2    +5,683.2    +5,646.8      +8,897.1      +70.8      +173.5       +35.6
-3    +5,642.6    +5,731.6      +8,895.3      +65.6      +144.6       +35.6
-4    +5,685.0    +5,711.6      +8,895.8      +67.5      +144.9       +35.6
-5    +5,650.1    +5,670.9      +8,897.4      +67.3      +135.1       +35.6
-6    +5,660.9    +5,698.8      +8,897.5      +68.7      +173.3       +35.6
-7    +5,624.8    +5,697.3      +8,891.6      +93.7      +149.1       +35.6
+0    +5,670.9    +5,711.3      +8,901.9      +70.4      +113.7       +38.4
+1    +5,645.9    +5,644.1      +8,898.2      +76.6      +160.3       +38.2
+2    +5,679.0    +5,636.4      +8,903.9      +68.0      +186.1       +38.4
+3    +5,644.5    +5,691.3      +8,897.5      +63.7      +145.1       +37.5
+4    +5,689.8    +5,706.7      +8,901.9      +55.0      +133.4       +38.4
+5    +5,643.5    +5,683.9      +8,900.5      +73.2      +128.6       +38.4
+6    +5,643.7    +5,697.2      +8,902.5      +80.8      +137.0       +38.4
+7    +5,672.1    +5,667.3      +8,896.0      +74.0      +155.8       +36.1
 ==== =========== ============= ============= ========== ============ ============
 
 ``shift``, fast corner:
@@ -167,27 +167,33 @@ bank into, setup out of, setup inside, setup into, hold out of, hold inside, hol
 ==== =========== ============= ============== ========== ============ ============
 bank into, setup out of, setup inside, setup  into, hold out of, hold inside, hold
 ==== =========== ============= ============== ========== ============ ============
-0    +5,772.0    +5,818.0      +9,298.2 (est) +30.3      +83.6        +12.2
-1    +5,794.3    +5,803.2      +9,298.0 (est) +18.4      +92.2        +12.0
-2    +5,808.4    +5,791.7      +9,298.5 (est) +11.2      +95.2        +12.5
-3    +5,778.2    +5,799.8      +9,296.7 (est) +17.6      +92.2        +11.0
-4    +5,804.2    +5,830.9      +9,297.4 (est) +27.0      +81.1        +11.5
-5    +5,795.2    +5,807.5      +9,298.7 (est) +26.0      +67.2        +12.7
-6    +5,804.1    +5,830.3      +9,299.4 (est) +23.2      +89.6        +13.1
-7    +5,805.8    +5,810.6      +9,293.5 (est) +16.2      +91.9        +7.9
+0    +5,787.6    +5,828.3      +9,310.2 (est) +39.6      +61.8        +11.3
+1    +5,761.7    +5,755.4      +9,307.0 (est) +6.5       +100.2       +8.5
+2    +5,821.3    +5,782.2      +9,311.4 (est) +18.1      +106.4       +12.7
+3    +5,776.9    +5,781.8      +9,306.4 (est) +1.9       +91.9        +8.0
+4    +5,802.0    +5,822.6      +9,310.1 (est) +27.4      +78.6        +11.3
+5    +5,794.9    +5,811.4      +9,308.7 (est) +24.6      +67.9        +10.1
+6    +5,796.3    +5,827.0      +9,310.4 (est) +21.8      +71.8        +11.5
+7    +5,825.0    +5,792.5      +9,304.9 (est) +8.6       +101.0       +6.5
 ==== =========== ============= ============== ========== ============ ============
 
 Every path into, out of and inside every bank meets setup and hold in both
-modes at both corners. The tightest figures are setup inside bank 7 at the
-slow corner (+2.6 ps, +7.1 ps in the bank alone) and hold at a boundary into
-bank 2 at the fast corner (+11.2 ps). All four sessions still fail, on the
-top's own hold paths only (-0.7 ps and -3.0 ps at the slow corner from
-``ret_data[7]``, -0.2 ps at the fast corner inside ``u_apb_regs``), which are
-listed as open items.
+modes at both corners, and all four sessions pass. The tightest figures are
+these:
 
-The mean clock arrival at each bank's registers lies -12.1 to +18.8 ps from
-that of the top's registers at the slow corner, and -0.8 to +20.6 ps at the
-fast one, in the same run.
+* Setup inside bank 7 at the slow corner is +7.0 ps, from ``rec_set_q[10]``
+  to the write clock gate of way 0. The same path has +12.6 ps in the bank
+  alone.
+* Hold inside bank 7 at the fast corner is +6.5 ps, on a scan path of
+  ``u_entries`` that has +12.2 ps in the bank alone.
+* Hold at a boundary into bank 3 at the fast corner is +1.9 ps.
+
+The worst hold of the whole design is the top's own, +1.1 ps at the fast
+corner from ``u_retire_check.data_c1[4]_reg`` to ``u_replay.data_q[4]_reg``.
+
+The mean clock arrival at each bank's registers lies -8.7 to +36.3 ps from
+that of the top's registers at the slow corner, and -2.3 to +36.1 ps at the
+fast one, in the same run. Banks 2 and 3 are the latest at both corners.
 
 The top's side against its budget
 ---------------------------------
@@ -197,45 +203,53 @@ uses more than its 722 ps, as long as the bank uses less than its share. We
 checked the top's side on the worst path of each bank in the same run. The
 arrival at the bank pin is that of the last cell before it (into a bank) or
 of the bank's output buffer (out of a bank), and the reference is that bank's
-mean register clock arrival from the same report. The pin wire is left out,
-which makes the figures a few ps optimistic for outputs.
+mean register clock arrival from the same report. The net that crosses the
+pin is counted on the bank's side for inputs and on the top's side for
+outputs, so the setup figures into a bank are a few ps optimistic, and the
+hold figures and those out of a bank a few ps pessimistic.
 
 ==== ============================== ============= ================================= ============
 bank out of, setup (slow)           top's margin  into, hold (fast)                 top's margin
                                     on 722 ps                                       on 20 ps
 ==== ============================== ============= ================================= ============
-0    ``rec_accept[0]`` to           -82.5         ``scan_in[1]``                    +10.3
-     ``conflict[42]``
-1    ``rec_accept[0]`` to           -30.8         ``u_intake.bank_valid_q[4]``      -0.2
-     ``conflict[42]``
-2    ``rec_accept[0]`` to           -72.7         ``u_inv_steer.valid_q[2]``        -13.2
-     ``conflict[42]``
-3    ``rec_accept[0]`` to           -105.9        ``u_inv_steer.line_q[19]``        -5.1
-     ``conflict[42]``
-4    ``rec_accept[0]`` to           -83.9         ``scan_in[24]``                   -5.2
-     ``conflict[42]``
-5    ``scan_out[30]``               +58.2         ``scan_in[35]``                   +3.8
-6    ``rec_accept[0]`` to           -65.8         ``u_flush.range_count[2]``        -10.8
-     ``conflict[42]``
-7    ``rec_accept[1]`` to           -99.2         ``u_inv_steer.line_q[20]``        -17.2
-     ``conflict[244]``
+0    ``rec_accept[2]`` to           -8.3          ``scan_in[1]``                    +25.0
+     ``conflict[137]``
+1    ``scan_out[6]``                +28.1         ``u_intake.bank_valid_q[5]``      -17.5
+2    ``rec_accept[2]`` to           -41.8         ``u_inv_steer.valid_q[2]``        -9.4
+     ``conflict[137]``
+3    ``rec_accept[2]`` to           -108.2        ``u_inv_steer.line_q[5]``         -35.5
+     ``conflict[137]``
+4    ``rec_accept[2]`` to           +21.6         ``scan_in[25]``                   +8.2
+     ``conflict[137]``
+5    ``scan_out[30]``               +70.7         ``u_intake.bank_valid_q[15]``     +2.1
+6    ``rec_accept[2]`` to           -5.5          ``u_inv_steer.valid_q[6]``        -1.9
+     ``conflict[137]``
+7    ``rec_accept[2]`` to           -83.1         ``u_inv_steer.line_q[8]``         -20.6
+     ``conflict[137]``
 ==== ============================== ============= ================================= ============
 
 These are the worst paths end to end and not necessarily the worst against
-the budget, so the overruns are lower bounds.
+the budget, so the overruns are lower bounds. The reply path of banks 1 and 5
+is not in the table, since their worst path out is a chain output.
 
 * The reply path from ``rec_accept`` through the refusal sets of the conflict
-  vector takes up to about 106 ps more than the top's 722 ps. It meets
-  because the bank drives ``rec_accept`` 130 to 165 ps after its mean clock,
+  vector takes up to 108 ps more than the top's 722 ps (bank 3). It meets
+  because the bank drives ``rec_accept`` 154 to 167 ps after its mean clock,
   well inside its 356 ps.
-* At the fast corner the spine broadcast into the banks changes up to 17 ps
-  earlier than the 20 ps that the top guarantees. The bank registers are
-  clocked up to 20.6 ps later than the top's, more than the 7 ps of skew
-  that the hold budget allows the top.
-* The chain inputs ``scan_in`` of banks 0, 3 and 7 take up to 42 ps more than
-  722 ps at the slow corner in ``func``, since the top's own port budget of
-  555 ps and the port and hold buffers come first. This only matters for a
-  scan capture at the functional clock.
+* At the fast corner the spine broadcast into bank 3 changes 15.5 ps before
+  that bank's mean clock, 35.5 ps earlier than the 20 ps that the top
+  guarantees, and banks 1, 2, 6 and 7 are short as well. The bank registers
+  are clocked up to 36.1 ps later than the top's, far more than the 7 ps of
+  skew that the hold budget allows the top. At the slow corner, of the worst
+  paths into each bank only that into bank 3 is short, by 7.6 ps. The bank's
+  side absorbs the difference, with +1.9 ps left end to end into bank 3.
+* The chain inputs ``scan_in`` of banks 0, 1 and 5 take up to 42 ps more than
+  722 ps at the slow corner in ``func`` (16.2 ps into bank 0, 42.4 ps into
+  banks 1 and 5, while bank 4 has 2.1 ps to spare), since the top's own port
+  budget of 555 ps and the port and hold buffers come first. This only matters for a scan capture at the
+  functional clock. The worst path into banks 2, 3, 6 and 7 starts at
+  ``u_flush.range_first[4]`` and leaves the top 269 to 295 ps, so the chain
+  inputs of those banks were not judged.
 
 The budgets therefore hold in all eight placed copies for the bank as it is
 built, but a bank that spends its whole share on ``rec_accept`` or on its

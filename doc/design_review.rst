@@ -220,5 +220,6 @@ meaning of a figure.
      - minor
      - None. The planned size is a synthesized count, and the placed count is
        reported beside it.
-     - placed count beside the synthesized one in the README (before clock
-       tree and hold repair); the count after hold repair is open
+     - routed count beside the synthesized one in the README: 176,568
+       cells with tree, hold and repair buffers against 180,140 synthesized
+       (``make check-targets`` at 7656ee1)

@@ -106,3 +106,40 @@ func fast   -0.2 ps    ``u_apb_regs.counter[32]_reg`` to ``u_apb_regs.step_q[5]_
 shift slow  -3.0 ps    ``ret_data[7]`` to ``u_retire_check.data_c1[7]_reg/D``
 shift fast  -0.2 ps    as in func fast
 =========== ========== ============================================================
+
+Final layouts (7656ee1)
+-----------------------
+
+``make flat-timing`` on the sign-off layouts of the bank of ccb37dd and of
+the top's ECO layout of 7656ee1 passes in both modes at both corners, with
+12 to 13 minutes of sessions on two threads each. Whole design:
+
+=========== ========== ==========
+mode, corner setup WNS hold WNS
+=========== ========== ==========
+func slow   +7.0 ps    +35.1 ps
+func fast   +196.4 ps  +1.1 ps
+shift slow  +5,206.3   +28.6 ps
+shift fast  +5,552.9   +1.1 ps
+=========== ========== ==========
+
+The worst over the eight banks in each category (ps; ``est`` is a path
+through the SRAM's typical-only model):
+
+=========== ========== ============ ============= =========== ============ =============
+mode, corner into,     out of,      inside,       into,       out of,      inside,
+             setup     setup        setup         hold        hold         hold
+=========== ========== ============ ============= =========== ============ =============
+func slow   +47.8      +81.2        +7.0          +61.5       +107.2       +36.1
+func fast   +313.6     +315.4       +415.9 est    +1.9        +58.1        +6.5
+shift slow  +5,643.5   +5,636.4     +8,896.0      +55.0       +113.7       +36.1
+shift fast  +5,761.7   +5,755.4     +9,304.9 est  +1.9        +61.8        +6.5
+=========== ========== ============ ============= =========== ============ =============
+
+The bank keeps its reserve in every placed copy: setup inside bank 7 is
++7.0 ps at the slow corner (+8.5 ps alone) and hold inside bank 7 is
++6.5 ps at the fast corner (+12.2 ps alone). The tightest boundary figure is
+hold into bank 3 at the fast corner, +1.9 ps, and the tightest setup into a
+bank is +47.8 ps into bank 7. At the slow corner the top's ``clk`` registers
+have a mean arrival of 456.5 ps and the banks' registers sit -8.7 to
++36.3 ps from them (267.1 ps and -2.3 to +36.1 ps at the fast corner).

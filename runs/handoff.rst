@@ -35,3 +35,28 @@ Limits: the kit's extraction rules hold one process corner, so each level
 has one SPEF for every timing corner, with no coupling. The SRAM has a
 typical-only model and no layout. The SDCs source the sign-off command's
 port-budget helper, so a user without it cannot read them as they stand.
+
+Final layouts (7656ee1)
+-----------------------
+
+``make handoff`` on the bank of ccb37dd and the top's ECO layout of 7656ee1
+took about 1.5 minutes and read back all 15 views. Two changes came with it.
+
+* The SDCs are handed off resolved. ``scripts/handoff_sdc.tcl`` reads each
+  committed SDC on the routed netlist with its SPEF at the slow corner and
+  writes it again, so that every port budget names its reference register
+  pin and no file is sourced. It checks that every ``set_input_delay`` and
+  ``set_output_delay`` carries a ``-reference_pin``, and fails on the
+  committed top SDC, which still sources the helper (``make handoff-fault``).
+  The bank's SDCs carry 574 budgets in ``func``, the top's 1,442 in
+  ``shift``.
+* The GDS comparison of the merged bank counted layers that only the top
+  uses as empty layers of the bank, so the first run on the new top failed
+  with equal shape and placement counts (233,891 and 304,117) and different
+  digests. Empty layers are now left out of the digest. A bank GDS with one
+  shape removed still fails it (``make handoff-fault``).
+
+The timing read-back, which only checks that the views load and time, gives
+figures close to sign-off's: the bank at +8.5 ps setup (slow) and +12.2 ps
+hold (fast), as in its sign-off run, and the top at +24.3 ps setup (slow) and
++1.0 ps hold (fast) against sign-off's +23.2 and +1.0 ps.

@@ -81,3 +81,26 @@ power at the workload (mW)      16.72        16.75
 Figures rest on the SRAM's typical-only model and are estimates.
 
 Not run: the top's sign-off and flat timing against this bank.
+
+Top judged against this bank
+----------------------------
+
+The top was rebuilt against this bank and closed at 7656ee1
+(``sendai_mob_eco.rst``). Its sign-off run found no marker of M4.W.3 or of
+any other judged rule::
+
+   note: the deck ran on 160 of the die's 800 windows; --seed draws others
+   note: 133826 markers lie in 18 rules that stock blocks break too, and are not judged
+
+============================ ================= =================
+figure (top sign-off run)    4df1a4c           7656ee1
+                             (bank 051742b)    (bank ccb37dd)
+============================ ================= =================
+M4.W.3 markers               263               0
+other judged markers         0                 0
+windows the deck ran         160 of 800        160 of 800
+============================ ================= =================
+
+The deck samples windows, so the figure holds for the 160 windows that it
+ran, and a window left out was not judged. The hand-off read-back found the bank
+merged into the top's GDS equal, shape for shape, to the bank's own GDS.

@@ -28,6 +28,8 @@ top, ECO on scan_in[49]  4df1a4c routed, ECO  +5.5     0        -1.0      0     
 bank, SRAM vias, 20 ps   ccb37dd routed       +8.5     0        +12.2     0        0       2,625 um2 cells; IR 0.27%; PASS
 top, stock tree, probe   4215250 tree         -11.7    --       +25.0     not run  not run 3,313 hold buffers (flow figures)
 top, buffer distance 40  4215250 tree         +8.0     --       +23.2     not run  not run 3,120 hold buffers (flow figures)
+top, bank of ccb37dd     7656ee1 tree         -16.6    --       -3.1      not run  not run 3,152 hold buffers (flow figures)
+top, bank of ccb37dd     7656ee1 routed, ECO  +23.2    0        +1.0      0        0       1,897 um2 cells; IR 1.25%; PASS
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -58,4 +60,6 @@ Records
   inputs buffered at the port.
 * ``sendai_mob_clock_plan.rst``: hold buffers and endpoints by path class, the
   top's clock arrivals and the tree settings judged at the tree stage.
-* ``handoff.rst``: the hand-off views and pin order, first read-back.
+* ``handoff.rst``: the hand-off views and pin order, with resolved SDCs.
+* ``sendai_mob_eco.rst``: the top rebuilt against the bank of ccb37dd, and
+  the ECO round for clock slew and hold.

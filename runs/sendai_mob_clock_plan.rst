@@ -133,12 +133,57 @@ halve the buffers, as the table shows, but both measurements say that it
 would leave misses at sign-off, so the margin stays at 25 ps until that gap
 is narrowed.
 
+As built
+--------
+
+The top was rebuilt at 7656ee1 with the 40 um buffer distance and the scan
+input buffers, against the bank of ccb37dd, and closed by the ECO round
+(``sendai_mob_eco.rst``). The report (``make top-clock-report``) on its
+tree-stage database:
+
+========================== =========== ===========
+hold buffers by class      4215250     7656ee1
+========================== =========== ===========
+input port to register     1,679       1,496
+scan path inside the top   1,353       1,247
+top register to top        176         295
+clk to pclk (``shift``)    57          50
+scan input port            18          32
+top register to bank input 7           27
+pclk to clk                1           5
+total                      3,291       3,152
+========================== =========== ===========
+
+=============================== ============== ==============
+figure                          4215250 /      7656ee1
+                                4df1a4c
+=============================== ============== ==============
+hold buffers at the tree stage  3,291          3,152
+register mean arrival at the    503 / 319 ps   510 / 320 ps
+tree stage, SS / FF
+register mean arrival after     about 500 ps   457 / 267 ps
+routing, SS / FF (flat timing)  (SS)
+worst hold at sign-off          -1.0 ps (SS)   +1.0 ps (FF)
+worst setup at sign-off         +5.5 ps        +23.2 ps
+clock slew at TT, worst         66.7 ps        47.2 ps
+routed top cells                16,171         16,088
+=============================== ============== ==============
+
+The flow's own tree-stage figures were setup -16.6 ps and hold -3.1 ps after
+repair. Global routing's repair brought both back to margin, and the flow's
+final report showed setup at +16.0 ps. The hold buffers fell by 4%. The
+classes keep their order, because the causes above (the derated latency
+behind a fixed port budget, and the skew by distance) are unchanged. The
+registers that legalization had left far from their leaf showed up again,
+two this time at 72 and 92 um, and the ECO round gave each a buffer of its
+own.
+
 Not done
 --------
 
-* The top has not been rebuilt with the new tree settings, so the before and
-  after figures of routed cells, insertion delay after routing, worst hold and
-  setup at sign-off and clock slew at TT are still to be measured.
+* The hold margin was not lowered. On the final top the ECO estimated its
+  worst hold at +10.5 ps and sign-off found +1.0 ps, on a register behind
+  the ECO's new clock buffer (``sendai_mob_eco.rst``).
 * The report read after repair shows hold misses (-21.3 ps worst at the fast
   corner on the stock tree) where the flow's own repair ended at +25.0 ps.
   The two sessions load the design differently and the difference has not

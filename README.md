@@ -13,84 +13,73 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Both levels are routed to GDS. The bank is **signed off** (`SIGNOFF PASS`,
-ccb37dd). The top is **not signed off**: its last full sign-off run (4df1a4c,
-built against the earlier bank of 051742b) is open on DRC, one hold endpoint
-and clock slew, each listed under Status and in `signoff/pending`. It has not
-yet been built against the bank of ccb37dd.
+Both levels are routed to GDS and **signed off** (`SIGNOFF PASS`): the bank
+at ccb37dd and the top at 7656ee1, built against that bank and closed by the
+scripted ECO stage. The flat timing run across both levels, the scan shift
+and four-state reset simulations, the floorplan checks on the routed
+databases and the target check all pass on the same layouts. Release 1.0 is
+described under Release.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates.
+model, so they are estimates. Bank figures are from the sign-off run of
+ccb37dd, top figures from the sign-off run of the ECO layout of 7656ee1.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.5 ps, hold +12.2 ps; top: setup +5.5 ps, hold -1.0 ps at one endpoint (open) | bank ccb37dd `signoff run signoff/mob_bank.toml`; top 4df1a4c (4215250 routed, then `make top-eco`) `signoff run signoff/sendai_mob.toml` |
-| scan shift at 100 MHz | no miss | bank: setup +3,257 ps, hold +12.2 ps; top: setup +5,260 ps, hold -1.0 ps on the same path | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | every path into, out of and inside the eight banks meets both modes at both corners (worst: setup +2.6 ps inside bank 7, hold +7.9 ps); the run fails on the top's own hold, at worst -3.0 ps (`ret_data[7]`, shift, slow) | 4df1a4c `make flat-timing` (`runs/flat_timing.rst`) |
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.5 ps, hold +12.2 ps; top: setup +23.2 ps, hold +1.0 ps (FF) | bank ccb37dd `signoff run signoff/mob_bank.toml`; top 7656ee1 (`make top-eco`) `signoff run signoff/sendai_mob.toml` |
+| scan shift at 100 MHz | no miss | bank: setup +3,257 ps, hold +12.2 ps; top: setup +5,206 ps, hold +1.0 ps | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes both modes at both corners; whole design setup +7.0 ps, hold +1.1 ps; worst inside a bank setup +7.0 ps (bank 7), hold +6.5 ps | 7656ee1 `make flat-timing` (`runs/flat_timing.rst`) |
 | record throughput | 3,000 per kcycle | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | as above |
 | retirement throughput | 4,000 per kcycle | 4,000 | as above |
 | record to reply | at most 5 cycles | 4 cycles, checked on every record | all bench runs |
 | invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
 | size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604), `WAYS` = 3, 24 SRAMs | 0a847d6 `make bank-synth top-synth` |
-| size, all levels routed | reported beside it | 176,211 (8 x 20,005 + 16,171), with tree, hold and repair buffers | 051742b and 4df1a4c, sign-off `placed_cells` |
-| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um at 53.7% | RTL freeze at 0a847d6, `doc/plan.rst` |
-| channels between banks | at most 12 um | 10 um | `make top-floorplan-check` |
-| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make top-floorplan-check` |
-| SLVT share | at most 32% of cells | bank 1.1%, top 10.9%, all levels 2.0% | `make check-targets` on 051742b and 4df1a4c |
+| size, all levels routed | reported beside it | 176,568 (8 x 20,060 + 16,088), with tree, hold and repair buffers | ccb37dd and 7656ee1, `make check-targets` |
+| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um at 53.7% | RTL freeze at 0a847d6, `doc/plan.rst`; `goals` of both sign-off runs |
+| channels between banks | at most 12 um | 10 um | `make check-final` at 7656ee1 |
+| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 7656ee1 |
+| SLVT share | at most 32% of cells | bank 1.7%, top 11.1%, all levels 2.5% | `make check-targets` on ccb37dd and 7656ee1 |
 | layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | floorplan checks; `routing` of both sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.42% (1.69% together) | bank ccb37dd; top 4df1a4c; `make check-targets` |
-| DRC, LVS | clean | bank clean; top LVS clean, DRC 263 markers of rule M4.W.3 (open; the bank of ccb37dd removes their cause, see `runs/mob_bank_sram_vias.rst`); the deck samples windows at both levels | bank ccb37dd, top 4df1a4c sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.25% (1.52% together) | bank ccb37dd; top 7656ee1; `make check-targets` |
+| clock slew at TT | at most 60 ps | bank 37.4 ps, top 47.2 ps | both sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank ccb37dd, top 7656ee1 sign-off runs |
+| power at the workload, TT | reported | top 143.1 mW, of which 134.0 mW in the eight banks; bank 16.75 mW | both sign-off runs |
 | RTL coverage of the bench | 90% of lines and branches | bank 100% / 100%, top 100% / 98.6% | `signoff run --only coverage` at both levels, in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | bank f120886 `signoff run signoff/mob_bank.toml --only bench,coverage,mutants`; top e70215b |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI |
-| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top`, in CI on the placed netlists |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 7656ee1 |
+| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 7656ee1; in CI on the placed ones |
+| hand-off views | every view reads back | 15 views read back | 7656ee1 `make handoff` (`runs/handoff.rst`) |
 
 ## Status
 
 Done: the interface specification and the plan (`doc/`), the review table,
 two Murphi protocol models (`make model`), the RTL of both levels (frozen at
 0a847d6), the self-checking testbench with its reference model, constraints
-by mode, and the flow of both levels to GDS with its floorplan, pin,
-power-grid, scan, clock-tree and routing scripts. The bank passes its full
-sign-off run. The own scripts run: four-state reset simulation, scan shift
-simulation, flat timing across both levels, and the floorplan and target
-checks.
+by mode, the flow of both levels to GDS with its floorplan, pin,
+power-grid, scan, clock-tree, routing and ECO scripts, and the hand-off:
+views (`make handoff`), bank port budgets (`doc/budgets.rst`), generated pin
+tables (`doc/pins_*.csv`, `make pin-order`) and integration notes
+(`doc/integration.rst`). `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` and its diagnosis in
-`runs/sendai_mob_route.rst`:
+Open, none of them a sign-off miss:
 
-- DRC rule M4.W.3 at the top: 263 markers on the M4 landings of the bank's
-  V4 vias on the SRAM supply bars (0.096 um tall, four times the minimum
-  width). The bank's own run does not judge the rule. The bank of ccb37dd
-  lands each bar on a single-cut via with a 0.072 um landing and passes its
-  sign-off run; the top has still to be built and judged against it.
-- Hold buffering: the top's tree stage adds about 3,300 hold buffers, half
-  on input ports and four tenths on scan paths. The cause is the derated
-  latency of about 500 ps behind a port's fixed budget and the register
-  tree's skew by distance (`runs/sendai_mob_clock_plan.rst`). The next top
-  build uses buffers every 40 um along the tree, judged at the tree stage.
-- Hold of -1.0 ps at SS on one endpoint (`ret_data[7]` to
-  `u_retire_check.data_c1[7]_reg`). The ECO stage (`make top-eco`) fixed the
-  -29.9 ps at `scan_in[49]`, whose port the scan stitcher had wired straight
-  to the first flop of chain 49.
-- Clock slew of 66.7 ps at TT against 60 ps on eight replay-unit registers,
-  pushed away from their leaf buffer by hold-buffer legalization.
-- Flat timing fails on the top's own hold, at worst -3.0 ps on the same
-  `ret_data[7]` path and -0.2 ps on one scan path; every bank boundary meets
-  in all eight placed copies.
+- The top's worst hold is +1.0 ps at the fast corner, on the replay register
+  that the ECO gave a clock buffer of its own. The ECO repaired hold before
+  that buffer's nets had parasitics and estimated +10.5 ps
+  (`runs/sendai_mob_eco.rst`).
+- The tree stage still adds about 3,150 hold buffers, half on input ports and
+  four tenths on scan paths, from the derated latency of about 500 ps behind
+  a fixed port budget and the register tree's skew by distance
+  (`runs/sendai_mob_clock_plan.rst`). A shorter latency needs a faster trunk
+  or a shorter tree inside the bank, and neither was tried.
+- Flat timing lacks the typical corner and crosstalk, and the kit has one RC
+  corner, so each level has one SPEF.
+- Points for chip integration are listed in `doc/integration.rst`.
 
-Hand-off: `make handoff` writes the views of both levels to
-`build/handoff/` and reads each one back (`runs/handoff.rst`), and
-`make pin-order` writes `doc/pins_*.csv`. On the current databases every
-view reads back except the top's GDS, which still holds the earlier bank.
-Budgets and integration notes are in `doc/budgets.rst` and
-`doc/integration.rst`.
-
-No `tool:` row stands: the sign-off command served both levels. The typical
-corner and crosstalk are not in the flat timing run.
+No `tool:` row stands: the sign-off command served both levels.
 
 ## Tools
 
