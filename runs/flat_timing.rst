@@ -61,7 +61,7 @@ meets setup and hold in both modes at both corners. The worst over the eight
 banks in each category (ps):
 
 =========== ========== ============ ============= =========== ============ =============
-mode, corner into,     out of,      inside,       into,       out of,      inside,
+mode/corner  into,     out of,      inside,       into,       out of,      inside,
              setup     setup        setup         hold        hold         hold
 =========== ========== ============ ============= =========== ============ =============
 func slow   +172.6     +100.4       +2.6          +51.0       +132.8       +35.6
@@ -78,7 +78,7 @@ pclk registers now sit within 3 ps of the clk registers in both corners.
 All four sessions fail, on the top's own hold misses only:
 
 =========== ========== ============================================================
-mode, corner hold WNS  path
+mode/corner  hold WNS  path
 =========== ========== ============================================================
 func slow   -29.5 ps   ``scan_in[49]`` to ``u_retire_check.addr_c1[35]_reg/SI``, a wire
 func fast   -0.1 ps    ``u_apb_regs.counter[32]_reg`` to ``u_apb_regs.step_q[5]_reg/SI``
@@ -99,7 +99,7 @@ table above in every category (worst setup +2.6 ps inside bank 7, worst hold
 these, so all four sessions still fail:
 
 =========== ========== ============================================================
-mode, corner hold WNS  path
+mode/corner  hold WNS  path
 =========== ========== ============================================================
 func slow   -0.7 ps    ``ret_data[7]`` to ``u_retire_check.data_c1[7]_reg/D``
 func fast   -0.2 ps    ``u_apb_regs.counter[32]_reg`` to ``u_apb_regs.step_q[5]_reg/SI``
@@ -115,7 +115,7 @@ the top's ECO layout of 7656ee1 passes in both modes at both corners, with
 12 to 13 minutes of sessions on two threads each. Whole design:
 
 =========== ========== ==========
-mode, corner setup WNS hold WNS
+mode/corner  setup WNS hold WNS
 =========== ========== ==========
 func slow   +7.0 ps    +35.1 ps
 func fast   +196.4 ps  +1.1 ps
@@ -127,7 +127,7 @@ The worst over the eight banks in each category (ps; ``est`` is a path
 through the SRAM's typical-only model):
 
 =========== ========== ============ ============= =========== ============ =============
-mode, corner into,     out of,      inside,       into,       out of,      inside,
+mode/corner  into,     out of,      inside,       into,       out of,      inside,
              setup     setup        setup         hold        hold         hold
 =========== ========== ============ ============= =========== ============ =============
 func slow   +47.8      +81.2        +7.0          +61.5       +107.2       +36.1

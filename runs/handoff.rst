@@ -17,8 +17,8 @@ KLayout, bank GDS                pass
 KLayout, top GDS                 **fail**: the bank merged into the top's GDS
                                  (234,122 shapes) is not the bank handed off
                                  (233,891 shapes)
-pin order (``make pin-order-run``) pass; 727 top signal ports on their stated
-                                 edges, bank pins facing the spine in both rows
+pin order                        pass; 727 top signal ports on their stated
+(``make pin-order-run``)         edges, bank pins facing the spine in both rows
 ================================ ===================================================
 
 The top failure is real. The top's GDS was built against the bank of

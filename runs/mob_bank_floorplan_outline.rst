@@ -1,5 +1,5 @@
 mob_bank floorplan: outline from the synthesized area
-====================================================
+=====================================================
 
 The plan's first estimate of the bank core was 80 x 60 um. The synthesized
 bank is larger than that estimate (LEF areas, um2):

@@ -1,5 +1,5 @@
 mob_bank: clock tree, routing and the first full sign-off run
-============================================================
+=============================================================
 
 The bank went from placement to GDS for the first time at b38daf9
 (``make bank-final``, 8 threads). The tree stage used the project's own hooks

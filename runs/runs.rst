@@ -30,15 +30,16 @@ top, stock tree, probe   4215250 tree         -11.7    --       +25.0     not ru
 top, buffer distance 40  4215250 tree         +8.0     --       +23.2     not run  not run 3,120 hold buffers (flow figures)
 top, bank of ccb37dd     7656ee1 tree         -16.6    --       -3.1      not run  not run 3,152 hold buffers (flow figures)
 top, bank of ccb37dd     7656ee1 routed, ECO  +23.2    0        +1.0      0        0       1,897 um2 cells; IR 1.25%; PASS
+release 1.0, clean       7656ee1 routed, ECO  +23.2    0        +1.0      0        0       both levels PASS, --release too
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
 the bank's port budget. It was kept only in a scratch folder and decided the
 soft blockages over the bank rows (``sendai_mob_place_spine.rst``).
 
-CI: ``.ci/run`` on a clean clone of 4e8648c, with an empty HOME and
-``CI=true``, passed in 1,120 s (the stop of 41ac7f1 passed CI in 1,015 s).
-Every check that ``make ci`` ran before still runs.
+CI: ``.ci/run`` on a clean clone of bf7fe9b, with an empty HOME and
+``CI=true``, passed in 925 s (4e8648c: 1,120 s). Every check that
+``make ci`` ran before still runs.
 
 Records
 -------
@@ -63,3 +64,31 @@ Records
 * ``handoff.rst``: the hand-off views and pin order, with resolved SDCs.
 * ``sendai_mob_eco.rst``: the top rebuilt against the bank of ccb37dd, and
   the ECO round for clock slew and hold.
+
+Release 1.0
+-----------
+
+``make signoff`` and then ``make handoff`` ran on a clean checkout of
+7656ee1 with an empty build folder, followed by ``make handoff-fault`` and
+``signoff run --release`` at each level.
+
+============================================ =============================== ==========
+run                                          result                          time
+============================================ =============================== ==========
+``make signoff``                             both levels ``SIGNOFF PASS``;   7,273 s
+                                             own scripts pass
+``make handoff``                             15 views read back              87 s
+``make handoff-fault``                       every damaged view fails
+``signoff run --release``, ``mob_bank``      ``SIGNOFF PASS``                416 s
+``signoff run --release``, ``sendai_mob``    ``SIGNOFF PASS``                1,177 s
+============================================ =============================== ==========
+
+The bank took 38 minutes from synthesis to its views, the top 54 minutes to
+its ECO layout (detailed route 25 minutes, ECO 14), and the two sign-off runs
+and the own scripts about 30 minutes. The top's routed netlist after the ECO
+and the flat timing report are identical to those of the working build, and every figure of the
+README table equals this run's. The hand-off files are identical too, apart
+from the date stamps in the bank's GDS. Without the locked limits beside the
+clean checkout, its ``lock`` check was not applicable; the runs of the
+working build pass it.
+

@@ -99,14 +99,40 @@ checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-A rehearsal on a clean clone of 4e8648c, with an empty HOME and CI=true,
-passed in 18 minutes 40 seconds (1,120 s).
+A rehearsal on a clean clone of bf7fe9b, with an empty HOME and CI=true,
+passed in 15 minutes 25 seconds (925 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
 simulation, flat timing (`make flat-timing`), the floorplan checks on the
 routed databases (`make check-final`) and the target check
-(`make check-targets`). It takes about two hours on this machine.
+(`make check-targets`). From a clean checkout it took 2 hours 1 minute
+(7,273 s) on this machine. `make handoff` then writes the hand-off views to
+`build/handoff/` and reads each one back, in 87 s. `make pictures` writes the
+committed layout pictures from the final databases.
+
+## Release
+
+Release 1.0 is commit 7656ee1 (tag `v1.0`). Both levels are signed off.
+
+On a clean checkout of 7656ee1 with an empty build folder:
+
+| run | result | time |
+|---|---|---|
+| `make signoff` | `SIGNOFF PASS` for `mob_bank` and `sendai_mob`; scan shift, reset, flat timing, floorplan and target checks pass | 7,273 s |
+| `make handoff` | 15 views read back | 87 s |
+| `make handoff-fault` | every damaged view fails its read-back | under a minute |
+| `signoff run signoff/mob_bank.toml --release` | `SIGNOFF PASS` | 416 s |
+| `signoff run signoff/sendai_mob.toml --release` | `SIGNOFF PASS` | 1,177 s |
+
+Every figure of the table above equals the figure of this run. The routed
+netlists and the flat timing report are identical to those of the working
+build, and the hand-off files differ only in the GDS date stamps. The clean
+checkout had no copy of the locked limits beside it, so its `lock` check
+was not applicable. The same check passes in the working build. The commits
+after 7656ee1 change only the README, `doc/` and `runs/`, including
+`runs/signoff.csv`, which `signoff run --record` renewed from the runs of
+the same layouts (`runs/runs.rst`, *Release 1.0*).
 
 ## Layout of the repository
 
