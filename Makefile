@@ -30,10 +30,12 @@ ci-flow: bank-check top-floorplan-check
 # Own short checks that need no layout, each with its run on damaged input.
 ci-own: reset-x reset-x-fault
 
-# The scan shift simulation on the placed netlists of both levels.
+# The scan shift simulation on the placed netlists of both levels. The top's
+# placed netlist still has the stitcher's chain order.
 ci-scan: bank-place top-place
 	$(MAKE) --no-print-directory scan-shift-bank scan-shift-top scan-shift-fault \
-	  SCAN_SHIFT_BANK_NETLIST=$(BANK_RESULTS)/3_place.odb SCAN_SHIFT_TOP_NETLIST=$(TOP_RESULTS)/3_place.odb
+	  SCAN_SHIFT_BANK_NETLIST=$(BANK_RESULTS)/3_place.odb SCAN_SHIFT_TOP_NETLIST=$(TOP_RESULTS)/3_place.odb \
+	  SCAN_SHIFT_TOP_CHAINS=$(TOP_WORK)/scan_chains.tsv
 
 ci-early: bank-place top-synth
 	signoff run signoff/mob_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
@@ -51,7 +53,8 @@ FAULTS = build/faults
 
 check-faults: bank-check top-floorplan-check
 	mkdir -p $(FAULTS)
-	sed 's/parity_error}/parity_err}/' constraints/mob_bank.func.sdc > $(FAULTS)/mob_bank.func.sdc
+	cp constraints/mob_bank.func.sdc $(FAULTS)/mob_bank.func.sdc
+	sed 's/ parity_error}/ parity_err}/' constraints/mob_bank.budgets.tcl > $(FAULTS)/mob_bank.budgets.tcl
 	GOOD_ODB=$(BANK_RESULTS)/3_place.odb GOOD_CHAINS=$(BANK_WORK)/scan_chains.tsv \
 	  BAD_ODB=$(abspath $(FAULTS))/mob_bank.odb openroad -no_init -exit tests/faults/damage_bank.tcl
 	GOOD_ODB=$(TOP_RESULTS)/3_place.odb BAD_ODB=$(abspath $(FAULTS))/sendai_mob.odb \
@@ -62,9 +65,10 @@ check-faults: bank-check top-floorplan-check
 	! $(MAKE) --no-print-directory bank-check-floorplan BANK_CHECK_ODB=$(abspath $(FAULTS))/mob_bank.odb \
 	  > $(FAULTS)/floorplan.log 2>&1
 	grep -q "FAIL" $(FAULTS)/floorplan.log
-	! TOP_ODB=$(abspath $(FAULTS))/sendai_mob.odb TOP_CONFIG=$(TOP_CONFIG) \
+	! TOP_ODB=$(abspath $(FAULTS))/sendai_mob.odb TOP_CONFIG=$(TOP_CONFIG) TOP_CHAIN_FILE=$(TOP_WORK)/scan_chains.tsv \
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl > $(FAULTS)/top.log 2>&1
 	grep -q "TOP FLOORPLAN CHECK FAIL" $(FAULTS)/top.log
+	grep -q "FAIL  chain_49_end" $(FAULTS)/top.log
 	@echo "check-faults: every own check failed on its damaged input"
 
 # OWN CHECKS AFTER LAYOUT
@@ -78,7 +82,7 @@ TARGET_RUN = TARGET_BANK_ODB=$(BANK_RESULTS)/6_final.odb TARGET_TOP_ODB=$(TOP_EC
 
 check-final:
 	$(MAKE) --no-print-directory bank-check-floorplan BANK_CHECK_ODB=$(BANK_RESULTS)/6_final.odb
-	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_CONFIG=$(TOP_CONFIG) \
+	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_CONFIG=$(TOP_CONFIG) TOP_CHAIN_FILE=$(TOP_WORK)/scan_chains_cts.tsv \
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 check-targets:

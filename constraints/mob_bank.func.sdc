@@ -22,41 +22,28 @@ if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
+# One table gives every port group's share (doc/budgets.rst). In shift the
+# top keeps 65% of the scan period, as in functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 722                              ;# top side of the spine path
-set input_min 20                               ;# earliest change the top guarantees
-set output_max 722                             ;# left to the top after the bank output
-set output_min -20                             ;# bank outputs hold this long
+set budget_table [file join [file dirname [info script]] mob_bank.budgets.tcl]
+# The flow reads a copy of this file in its results folder.
+if {![file exists $budget_table]} {
+  set budget_table [file join $::env(BANK_CONSTRAINTS) mob_bank.budgets.tcl]
+}
+source $budget_table
 
-# records
-set records [get_ports {rec_valid[*] rec_set[*] rec_tag[*] rec_index[*]}]
-set_input_delay {*}$outside -max $input_max $records
-set_input_delay {*}$outside -min $input_min $records
-set replies [get_ports {rec_accept[*]}]
-set_output_delay {*}$outside -max $output_max $replies
-set_output_delay {*}$outside -min $output_min $replies
-
-# invalidation and marks
-set invalidations [get_ports {inv_valid inv_set[*] inv_tag[*]}]
-set_input_delay {*}$outside -max $input_max $invalidations
-set_input_delay {*}$outside -min $input_min $invalidations
-set marks [get_ports {mark_valid[*] mark_new[*] mark_index[*] parity_error}]
-set_output_delay {*}$outside -max $output_max $marks
-set_output_delay {*}$outside -min $output_min $marks
-
-# flush and free
-set releases [get_ports {flush_valid flush_index[*] flush_count[*] free_valid[*] free_index[*]}]
-set_input_delay {*}$outside -max $input_max $releases
-set_input_delay {*}$outside -min $input_min $releases
-
-# reset
-set_input_delay {*}$outside -max $input_max [get_ports reset]
-set_input_delay {*}$outside -min $input_min [get_ports reset]
-
-# test and scan
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $input_max $test_inputs
-set_input_delay {*}$outside -min $input_min $test_inputs
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
+foreach budget $bank_port_budgets {
+  lassign $budget group direction patterns func_share shift_share hold modes
+  if {$modes ni {both func}} {
+    continue
+  }
+  set ports [get_ports $patterns]
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $func_share $ports
+    set_input_delay {*}$outside -min $hold $ports
+  } else {
+    set_output_delay {*}$outside -max $func_share $ports
+    set_output_delay {*}$outside -min [expr {-$hold}] $ports
+  }
+}

@@ -25,24 +25,28 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# The top keeps 65% of the scan period, as in functional mode.
+# One table gives every port group's share (doc/budgets.rst). In shift the
+# top keeps 65% of the scan period, as in functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 6500
-set input_min 20
-set output_max 6500
-set output_min -20
+set budget_table [file join [file dirname [info script]] mob_bank.budgets.tcl]
+# The flow reads a copy of this file in its results folder.
+if {![file exists $budget_table]} {
+  set budget_table [file join $::env(BANK_CONSTRAINTS) mob_bank.budgets.tcl]
+}
+source $budget_table
 
-# scan
-set_input_delay {*}$outside -max $input_max [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
-
-# functional inputs and outputs
-set functional_inputs [get_ports {rec_valid[*] rec_set[*] rec_tag[*] rec_index[*] inv_* flush_* free_* reset test_mode scan_en}]
-set_input_delay {*}$outside -max $input_max $functional_inputs
-set_input_delay {*}$outside -min $input_min $functional_inputs
-set functional_outputs [get_ports {rec_accept[*] mark_* parity_error}]
-set_output_delay {*}$outside -max $output_max $functional_outputs
-set_output_delay {*}$outside -min $output_min $functional_outputs
+foreach budget $bank_port_budgets {
+  lassign $budget group direction patterns func_share shift_share hold modes
+  if {$modes ni {both shift}} {
+    continue
+  }
+  set ports [get_ports $patterns]
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $shift_share $ports
+    set_input_delay {*}$outside -min $hold $ports
+  } else {
+    set_output_delay {*}$outside -max $shift_share $ports
+    set_output_delay {*}$outside -min [expr {-$hold}] $ports
+  }
+}

@@ -16,39 +16,79 @@ Derivation
 The core clock is 900 MHz, a period of 1,111 ps, with 33 ps setup and 8 ps
 hold uncertainty (specification, *Targets*). The spine path is the top's side
 of each bank path. It holds the launching or capturing top register, the wire
-along the spine and its repeaters. The longest ones run from the register
-groups at the west and east ends of the spine to the bank column at the other
-end, and they set the split. We give the top's side 65% of the period.
+along the spine and its repeaters. The bank's side is the path from the pin to
+the bank's first register, or from the bank's last register to the pin, and
+the 33 ps setup uncertainty is taken from it.
 
-* Top's side, setup: 0.65 x 1,111 ps = 722 ps, as input delay into the bank
-  and as output delay out of it.
-* Bank's side, setup: 1,111 - 722 = 389 ps. The 33 ps setup uncertainty is
-  taken from it, which leaves 356 ps from pin to register, or from clock to
-  pin.
-* Hold into the bank: the top holds its data for 20 ps after the clock
-  (minimum input delay 20 ps). A launching flop's clock-to-output at the fast
-  corner is about 27 ps after the 0.95 early derate, which leaves the top 7 ps
-  for its own skew.
-* Hold out of the bank: the bank holds its outputs for 20 ps after the clock
-  (minimum output delay -20 ps), against a flop hold time of -5 to +7 ps and
-  the 8 ps hold uncertainty at the capturing top register.
-* In ``shift`` the period is the 10 ns scan clock and the top's side keeps
-  65% of it, 6,500 ps. The hold figures are unchanged.
+We first gave every group the same split, 65% of the period to the top
+(722 ps). Flat timing of 7656ee1 then showed the top's side over 722 ps on
+three groups, while the bank used far less than its 356 ps on every group:
+
+====================== ========================== ========================= =====================
+group                  top's side, worst over the bank's side, worst in the  split now,
+                       eight banks (7656ee1, SS,  bank alone (ccb37dd, SS,  top / bank (ps)
+                       ps)                        ps)
+====================== ========================== ========================= =====================
+records, inputs        560                        155                       722 / 389
+replies, outputs       838                        117                       878 / 233
+invalidation, inputs   545                        148                       722 / 389
+marks, outputs         801                        206                       850 / 261
+releases, inputs       763                        142                       850 / 261
+reset, input           586                        210                       722 / 389
+test controls, inputs  static                     348 (``scan_en``)         722 / 389
+chain inputs, func     766                        132                       850 / 261
+chain outputs          706                        159                       722 / 389
+====================== ========================== ========================= =====================
+
+The top's side of the replies and the marks runs from the bank pin along the
+spine into the 256:1 selects and the conflict vector at the middle of the die.
+The releases are broadcast from the flush registers at the spine's middle to
+the far columns. Those three groups, and the chain inputs in ``func``, take
+the larger share. Each new split leaves the top at least 40 ps over its worst
+figure of 7656ee1 and the bank at least 20 ps over its own. The chain inputs
+only matter for a scan capture at the functional clock. In ``shift`` every
+group keeps 65% of the 10 ns scan period, 6,500 ps.
+
+The banks' registers are clocked 20 ps before the top's mean (``doc/plan.rst``,
+*Clock plan*). Counted from the bank's mean, the paths into a bank then lose
+20 ps of the top's side, and those out of it gain 20 ps. The paths into a
+bank have the most room (records 162 ps, invalidation 177 ps in 7656ee1).
+
+Hold into the bank: the top holds its data for 20 ps after the bank's mean
+clock (minimum input delay 20 ps). A launching flop's clock-to-output at the
+fast corner is about 27 ps after the 0.95 early derate. With the bank clocked
+20 ps ahead of the top's mean, a launching register may sit up to 27 ps before
+the top's mean and the data still changes 20 ps after the bank's edge. In
+7656ee1, with the banks clocked -2 to +36 ps from the top at the fast corner,
+the broadcast into bank 3 changed 15.5 ps before that bank's mean.
+
+Hold out of the bank: the bank holds its outputs for 20 ps after its mean
+clock (minimum output delay -20 ps), against a flop hold time of -5 to +7 ps
+and the 8 ps hold uncertainty at the capturing top register. That edge is the
+top's mean, so the top's capturing register needs about 8 ps of wire or logic
+after it, which every path out of a bank has.
+
+The bank's registered outputs reach their pins 117 ps (replies) and 206 ps
+(marks) after its mean clock at the slow corner, so the 233 ps and 261 ps of
+those groups leave the bank 83 ps and 22 ps after the uncertainty.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, as at the
-top's ports. The figures stand in the bank's SDC by mode and in the bank's
-sign-off configuration as its port limits.
+top's ports. The figures stand in one table, ``constraints/mob_bank.budgets.tcl``,
+which the bank's SDC of each mode and the flat timing check both read, and in
+the bank's sign-off configuration as its port limits.
 
-========= ====== ========================= ======================== ===================
-direction mode   top's side, setup (ps)    hold (ps)                bank's side (ps)
-========= ====== ========================= ======================== ===================
-input     func   722 (input delay, max)    20 (input delay, min)    389, 356 after
-                                                                    uncertainty
-output    func   722 (output delay, max)   -20 (output delay, min)  389, 356 after
-                                                                    uncertainty
-input     shift  6,500                     20                       3,500
-output    shift  6,500                     -20                      3,500
-========= ====== ========================= ======================== ===================
+========= ====== ============================== ======================== ===================
+direction mode   top's side, setup (ps)         hold (ps)                bank's side (ps)
+========= ====== ============================== ======================== ===================
+input     func   722, or 850 for releases and   20 (input delay, min)    389 or 261, 33 of
+                 chain inputs (input delay,                              it uncertainty
+                 max)
+output    func   722, or 878 for replies and    -20 (output delay, min)  389, 233 or 261
+                 850 for marks (output delay,
+                 max)
+input     shift  6,500                          20                       3,500
+output    shift  6,500                          -20                      3,500
+========= ====== ============================== ======================== ===================
 
 The port groups follow the bank's port list and its pin order. Every group has
 the budget of its direction.

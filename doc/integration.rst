@@ -115,6 +115,25 @@ both         10 ns     the 100 MHz scan clock in ``shift``
 Both clock ports are timed with a ``BUFx4_ASAP7_75t_R`` driver, as every other
 input.
 
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The chip may change any input of ``clk`` or ``pclk`` as early as the mean
+clock arrival at our registers, and it must capture our outputs with a
+register whose hold time, counted from that same mean, is at most 0. These
+are minimum input and output delays of 0 against the mean. The
+specification's limits give 0 as the least input and output delay of every
+port group, and sign-off holds the SDC's minimum delays to at most that, so
+no larger promise from the chip can be counted on. The 8 ps hold uncertainty
+of the specification covers the skew between the chip's registers and ours.
+
+With no margin from outside, every port path carries its own hold delay. The
+capturing register is late-derated by 5% over its whole latency and the
+reference is early-derated by 5%, and no clock path is shared between the
+two, so a port path needs about 10% of the latency in data delay on top of
+the library hold time and the uncertainty. These are the input-port hold cells
+of the tree stage (``doc/plan.rst``, *Clock plan*).
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

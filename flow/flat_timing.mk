@@ -32,6 +32,12 @@ endif
 FLAT_SDC_func = constraints/sendai_mob.func.sdc
 FLAT_SDC_shift = constraints/sendai_mob.shift.sdc
 
+# The bank port budgets, and the bank SDC of each mode for its period and
+# setup uncertainty.
+FLAT_BUDGETS = constraints/mob_bank.budgets.tcl
+FLAT_BANK_SDC_func = constraints/mob_bank.func.sdc
+FLAT_BANK_SDC_shift = constraints/mob_bank.shift.sdc
+
 # LIBRARIES
 # The SRAM has a typical view only. In the FF set, the SIMPLE RVT file is
 # present under a second date as a link to the same library, so it is read once.
@@ -43,11 +49,12 @@ FLAT_LIBS_fast = $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,L R SL,$(F
 
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_BANK_SPEF_$(corner))) \
-  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode))) $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
+  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)) $(FLAT_BANK_SDC_$(mode))) $(FLAT_BUDGETS) \
+  $(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
 
 # One sta session: $(1) run folder, $(2) mode, $(3) corner, $(4) SDC,
-# $(5) bank SPEF. The session writes section.rpt and paths.rpt, and its exit
-# status is kept beside them for the report to judge.
+# $(5) bank SPEF. The session writes section.rpt, paths.rpt and budgets.tsv,
+# and its exit status is kept beside them for the report to judge.
 define flat_timing_session
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -55,12 +62,13 @@ define flat_timing_session
 	  FLAT_LIBS='$(FLAT_LIBS_$(3))' \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_BANK_SPEF=$(5) \
+	  FLAT_BANK_SDC=$(FLAT_BANK_SDC_$(2)) FLAT_BUDGETS=$(FLAT_BUDGETS) \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(1)/session.log 2>&1; \
 	  echo $$? > $(1)/status
 	cat $(1)/session.log
 endef
 
-.PHONY: flat-timing flat-timing-inputs flat-timing-fault
+.PHONY: flat-timing flat-timing-inputs flat-timing-budgets flat-timing-fault
 FLAT_RUN_TARGETS = $(addprefix flat-timing-run-,$(FLAT_RUNS))
 .PHONY: $(FLAT_RUN_TARGETS)
 
@@ -96,6 +104,8 @@ flat-timing: flat-timing-inputs
 	    echo ""; echo "----------------------------------------------------------------"; \
 	    cat $(FLAT_WORK)/$$run/section.rpt 2>/dev/null || echo "$$run: no report section, the session did not finish"; \
 	  done; \
+	  echo ""; echo "----------------------------------------------------------------"; \
+	  $(FLAT_BUDGET_TABLE); \
 	  echo ""; \
 	  for run in $(FLAT_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; verdict=FAIL; \
@@ -106,11 +116,20 @@ flat-timing: flat-timing-inputs
 	@grep "^FLAT TIMING " $(FLAT_REPORT)
 	@! grep -q "^FLAT TIMING .* FAIL$$" $(FLAT_REPORT)
 
+# BANK PORT BUDGETS
+# The worst port of each budget group over the eight banks, from the last
+# sessions, as it stands in the flat report.
+FLAT_BUDGET_TABLE = tclsh scripts/flat_budgets.tcl $(foreach run,$(FLAT_RUNS),$(FLAT_WORK)/$(run)/budgets.tsv)
+
+flat-timing-budgets:
+	$(FLAT_BUDGET_TABLE)
+
 # CHECK ON BAD INPUT
-# Two damaged copies, each timed in func at the slow corner, must fail: the
-# SDC with the core clock at 700 ps, and the bank SPEF without the network of
-# its clock port, which leaves the top's clock net partly annotated in every
-# bank.
+# Three damaged copies, each timed in func at the slow corner, must fail: the
+# SDC with the core clock at 700 ps, the bank SPEF without the network of its
+# clock port, which leaves the top's clock net partly annotated in every bank,
+# and a budget table whose scan_in group matches no port and whose records
+# share is cut to 100 ps.
 FLAT_FAULT = $(FLAT_WORK)/fault
 
 flat-timing-fault: flat-timing-inputs
@@ -121,19 +140,30 @@ flat-timing-fault: flat-timing-inputs
 	awk '/^\*[0-9]+ clk$$/ { id = $$1 } /^\*D_NET / { skip = ($$2 == "clk" || $$2 == id) } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(FLAT_BANK_SPEF_slow) > $(FLAT_FAULT)/mob_bank.spef
 	test $$(grep -c '^\*D_NET' $(FLAT_FAULT)/mob_bank.spef) -eq $$(($$(grep -c '^\*D_NET' $(FLAT_BANK_SPEF_slow)) - 1))
-	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -j2 flat-timing-fault-sdc flat-timing-fault-spef
+	cp $(FLAT_BUDGETS) $(FLAT_FAULT)/mob_bank.budgets.tcl
+	echo 'set bank_port_budgets [lmap row $$bank_port_budgets {switch [lindex $$row 0] {records {lset row 3 100} scan_in {lset row 2 {scan_input[*]}}}; set row}]' \
+	  >> $(FLAT_FAULT)/mob_bank.budgets.tcl
+	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -j2 flat-timing-fault-sdc flat-timing-fault-spef flat-timing-fault-budget
 	test "$$(cat $(FLAT_FAULT)/sdc/status)" != 0
 	grep -q "^FAIL func slow: whole design setup: slack -" $(FLAT_FAULT)/sdc/session.log
 	grep -q "^VERDICT func slow FAIL$$" $(FLAT_FAULT)/sdc/section.rpt
 	test "$$(cat $(FLAT_FAULT)/spef/status)" != 0
 	grep -q "^FAIL func slow: .* drivers are partly annotated" $(FLAT_FAULT)/spef/session.log
 	grep -q "^VERDICT func slow FAIL$$" $(FLAT_FAULT)/spef/section.rpt
-	@echo "flat-timing-fault: both damaged inputs gave FAIL"
+	test "$$(cat $(FLAT_FAULT)/budget/status)" != 0
+	grep -q '^FAIL func slow: g_bank\[0\]\.u_bank: no port matches scan_input\[\*\] of budget group scan_in$$' $(FLAT_FAULT)/budget/session.log
+	grep -q '^FAIL func slow: g_bank\[0\]\.u_bank: records, input setup over budget at [0-9]* ports' $(FLAT_FAULT)/budget/session.log
+	grep -q "^VERDICT func slow FAIL$$" $(FLAT_FAULT)/budget/section.rpt
+	@echo "flat-timing-fault: all three damaged inputs gave FAIL"
 
-.PHONY: flat-timing-fault-sdc flat-timing-fault-spef
+.PHONY: flat-timing-fault-sdc flat-timing-fault-spef flat-timing-fault-budget
 
 flat-timing-fault-sdc:
 	$(call flat_timing_session,$(FLAT_FAULT)/sdc,func,slow,$(FLAT_FAULT)/sendai_mob.func.sdc,$(FLAT_BANK_SPEF_slow))
 
 flat-timing-fault-spef:
 	$(call flat_timing_session,$(FLAT_FAULT)/spef,func,slow,$(FLAT_SDC_func),$(FLAT_FAULT)/mob_bank.spef)
+
+flat-timing-fault-budget: FLAT_BUDGETS = $(FLAT_FAULT)/mob_bank.budgets.tcl
+flat-timing-fault-budget:
+	$(call flat_timing_session,$(FLAT_FAULT)/budget,func,slow,$(FLAT_SDC_func),$(FLAT_BANK_SPEF_slow))

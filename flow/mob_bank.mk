@@ -21,7 +21,8 @@ BANK_SETTINGS = $(BANK_DONT_USE) $(BANK_CORES)
 
 # STAGE INPUTS
 BANK_SYNTH_INPUTS = $(addprefix rtl/,$(BANK_RTL)) flow/mob_bank/files.mk \
-  $(BANK_CONFIG) flow/scripts/synth.tcl constraints/mob_bank.func.sdc
+  $(BANK_CONFIG) flow/scripts/synth.tcl constraints/mob_bank.func.sdc \
+  constraints/mob_bank.budgets.tcl
 BANK_FLOORPLAN_INPUTS = $(BANK_KEYS)/synth.key flow/mob_bank/pins.tcl \
   flow/mob_bank/macros.tcl flow/mob_bank/pdn.tcl flow/mob_bank/sram_vias.tcl \
   flow/scripts/scan_replace.tcl
@@ -54,7 +55,8 @@ BANK_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(BANK_LAYOUT_CONFIG)) WORK_HOME=$(BANK_WORK) \
   NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
 BANK_CTS_INPUTS = $(BANK_KEYS)/place.key $(BANK_LAYOUT_CONFIG) \
-  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/mob_bank.func.sdc
+  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/mob_bank.func.sdc \
+  constraints/mob_bank.budgets.tcl
 BANK_GRT_INPUTS = $(BANK_KEYS)/cts.key
 BANK_ROUTE_INPUTS = $(BANK_KEYS)/grt.key
 BANK_FINAL_INPUTS = $(BANK_KEYS)/route.key
@@ -122,7 +124,7 @@ BANK_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(BANK_VIEW_S
 
 .PHONY: bank-views bank-views-run
 BANK_VIEW_INPUTS = $(BANK_KEYS)/$(BANK_VIEW_STAGE).key flow/scripts/write_views.tcl \
-  constraints/mob_bank.func.sdc
+  constraints/mob_bank.func.sdc constraints/mob_bank.budgets.tcl
 
 bank-views:
 	$(MAKE) --no-print-directory bank-$(BANK_VIEW_STAGE)

@@ -4,7 +4,7 @@ SCAN_SHIFT_WORK = build/scan_shift
 SCAN_SHIFT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 SCAN_SHIFT_BANK_CHAINS ?= $(BANK_WORK)/scan_chains.tsv
 SCAN_SHIFT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
-SCAN_SHIFT_TOP_CHAINS ?= $(TOP_WORK)/scan_chains.tsv
+SCAN_SHIFT_TOP_CHAINS ?= $(TOP_WORK)/scan_chains_cts.tsv
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --seed $(SCAN_SHIFT_SEED) --jobs 2 \
   --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -79,8 +79,8 @@ TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
   TOP_OUTLINE=$(TOP_OUTLINE)
 TOP_CTS_INPUTS = $(TOP_KEYS)/place.key $(TOP_LAYOUT_CONFIG) \
-  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/sendai_mob/cts_post.tcl \
-  constraints/sendai_mob.flow.sdc
+  flow/scripts/cts_pre.tcl flow/sendai_mob/cts_pre.tcl flow/scripts/cts_post.tcl flow/sendai_mob/cts_post.tcl \
+  flow/scripts/scan_order.tcl constraints/sendai_mob.flow.sdc
 TOP_GRT_INPUTS = $(TOP_KEYS)/cts.key
 TOP_ROUTE_INPUTS = $(TOP_KEYS)/grt.key
 TOP_FINAL_INPUTS = $(TOP_KEYS)/route.key $(TOP_BANK_GDS)
@@ -139,5 +139,5 @@ top-clock-report: top-cts
 	  run RUN_SCRIPT=$(abspath scripts/clock_plan_report.tcl) | tee $(TOP_WORK)/clock_plan_report.txt
 
 top-floorplan-check: top-place
-	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) TOP_CHAIN_FILE=$(TOP_WORK)/scan_chains.tsv \
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl

@@ -178,6 +178,76 @@ registers that legalization had left far from their leaf showed up again,
 two this time at 72 and 92 um, and the ECO round gave each a buffer of its
 own.
 
+Release 1.1: causes removed at the tree stage
+---------------------------------------------
+
+Each idea was judged at the tree stage on the placed database of 7656ee1 with
+the bank views of ccb37dd, by running the flow's tree stage in a folder of its
+own and then ``scripts/clock_plan_report.tcl``. The flow's own worst slacks
+after the stage's repair are given beside the buffers.
+
+=========================================== ======= ====== ====== ====== ======== ========
+tree stage variant                          hold    input  scan   top to setup    hold
+                                            cells   port   path   top    (ps)     (ps)
+=========================================== ======= ====== ====== ====== ======== ========
+as built (7656ee1)                          3,152   1,496  1,247  295    -16.6    -3.1
+bank trunk, banks 20 ps before the top      2,784   1,460  1,204  102    +17.1    +2.5
+as above, tree root at the die centre       3,070   1,686  1,235  126    -13.6    +25.0
+as above, no ``-repair_clock_nets``         3,048   1,616  1,145  246    +5.9     -49.1
+bank trunk, chains ordered by leaf          2,514   1,460  918    125    +17.1    +7.1
+as above, hold margin 15 ps                 1,359   1,224  75     55     +17.0    +14.9
+as above, HB1xp67 for hold                  1,288   1,144  89     51     -18.1    +15.0
+as above, HB1xp67 and HB2xp67 for hold      896     768    79     45     -16.1    +14.9
+as above, HB1xp67 to HB4xp67 for hold       645     524    73     44     -28.0    +14.6
+=========================================== ======= ====== ====== ====== ======== ========
+
+**Bank trunk.** With the bank clock pins taken off the tree builder's net, it
+no longer builds a macro tree for them and no longer delays the top's
+registers behind 15 buffers to match their insertion delay. The trunk of
+``cts_post.tcl`` reaches all eight pins within 2.7 ps of each other (234.5 to
+237.2 ps at the slow corner, against 316 to 374 ps before) and needed two
+delay buffers at its root to stand the banks 20 ps before the top. The top's
+register mean fell from 510 to 454 ps at the slow corner (report with the
+platform's clock wire), and the buffers between top registers from 295 to
+102. The input-port class hardly moved, because the top's own tree is now
+what sets the latency: the builder balances the ungated registers against the
+clock gates' branches, and the replay unit's gated group spreads 117
+registers over about 200 um behind one gate. Starting the tree at the centre
+of the die instead of the port made it deeper, and leaving out the clock net
+repair spread the leaves further.
+
+**Port registers tapped earlier.** We also gave the input-port registers of
+each late leaf a leaf buffer of their own, fed from the net above the leaf's
+parent. Their capture clock came out 77 ps after the mean instead of 28 ps,
+because the extra load slowed the upper net for every branch below it, and the
+change was dropped.
+
+**Chains by leaf.** ``flow/scripts/scan_order.tcl`` stitches each clock's
+chains again after the tree, leaf by leaf. Chain hops between leaves fell
+from 526 to 126, and the scan class from 1,204 to 918. The rest of that class
+are hops inside one leaf, whose hold before repair is about 21.6 ps at the
+median, below the 25 ps margin, so each took one buffer.
+
+**Hold margin.** The gap between the flow's hold and sign-off's was traced
+endpoint by endpoint (run record *Hold margin between the flow and
+sign-off*). On average sign-off is a few ps better, and only the worst 1% of
+each class loses 10 to 17 ps. With a 15 ps margin the scan class fell to 75.
+
+**Delay cells.** The input-port class is what remains. The platform bars the
+fractional-drive cells, the delay cells HB1xp67 to HB4xp67 with them, so hold
+repair strung BUFx2 cells of about 12 ps at the fast corner on every port
+path. Freed for hold repair after the tree, HB1xp67 and HB2xp67 cut the class
+from 1,224 to 768. HB3xp67 and HB4xp67 were dropped: on ``flush_count`` an
+HB4xp67 took 200 ps at the slow corner, with 183 ps of output slew, on a path
+with 610 ps of input delay. With HB1xp67 and HB2xp67 the stage ends 16.1 ps
+short of setup on the same kind of path (``flush_count[5]`` to
+``u_flush.range_end[8]_reg``, 141 ps in one HB2xp67). The global-route stage
+repaired that with two resized cells and reached +19.3 ps, adding 31 hold
+buffers, against +21.6 ps and 13 buffers without the delay cells.
+
+The top is built with the bank trunk, the chains ordered by leaf, a 15 ps
+margin and HB1xp67 and HB2xp67 for hold repair.
+
 Not done
 --------
 

@@ -210,6 +210,203 @@ foreach net_name {VDD VSS} {
     "layers [lsort [dict keys $layers]]"
 }
 
+# SCAN CHAINS
+# Each chain of SCAN_CHAINS is traced in the database from its scan_in port
+# through buffers, inverters and SI pins to a scan_out port, and held to the
+# chain file of the stage (TOP_CHAIN_FILE).
+set scan_chains {}
+set max_length 0
+regexp -line {^export SCAN_CHAINS = (.*\S)} $settings -> scan_chains
+regexp -line {^export SCAN_MAX_LENGTH = ([0-9]+)} $settings -> max_length
+judge chain_settings [expr {[llength $scan_chains] > 0 && [llength $scan_chains] % 3 == 0 && $max_length > 0}] \
+  "SCAN_CHAINS '$scan_chains', SCAN_MAX_LENGTH $max_length in $config"
+
+# chain file
+set chain_file [expr {[info exists ::env(TOP_CHAIN_FILE)] ? $::env(TOP_CHAIN_FILE) : ""}]
+set listed {}
+set unparsed {}
+if {$chain_file ne "" && [file readable $chain_file]} {
+  set file [open $chain_file]
+  set header [gets $file]
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields bit scan_in scan_out clock position instance inverted
+    if {[llength $fields] != 7 || ![string is integer -strict $bit] \
+      || ![string is integer -strict $position] || $inverted ni {0 1}} {
+      lappend unparsed $number
+      continue
+    }
+    dict lappend listed $bit [list $position $instance $inverted $scan_in $scan_out $clock]
+  }
+  close $file
+  set expected {}
+  foreach {clock count first} $scan_chains {
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+      lappend expected $bit
+    }
+  }
+  set file_chains [lsort -integer [dict keys $listed]]
+  judge chain_file [expr {[string match "chain\tscan_in\t*" $header] && ![llength $unparsed] \
+    && $file_chains eq [lsort -integer $expected]}] \
+    "$chain_file: chains $file_chains, [llength $unparsed] lines unparsed [lrange $unparsed 0 2]"
+} else {
+  judge chain_file 0 "chain file '$chain_file' not readable (TOP_CHAIN_FILE)"
+}
+
+# A hop may pass any number of buffers and inverters (hold repair has put
+# seven on one), so the search only stops at 64 cells in series and fails
+# there rather than cutting the chain short.
+set hop_limit 64
+
+proc scan_stages {net inversions cells} {
+  global hop_limit
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] $inversions $cells]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      lappend found [list flop $inst $inversions $cells]
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      if {$cells >= $hop_limit} {
+        lappend found [list deep $inst $inversions $cells]
+        continue
+      }
+      lappend found {*}[scan_stages [[$inst findITerm Y] getNet] \
+        [expr {$inversions + [string match INV* $master]}] [expr {$cells + 1}]]
+    }
+  }
+  return $found
+}
+
+# The clock port behind a CLK pin, through tree buffers and clock gates. Any
+# other driver is named instead of a port.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[$inst getName] ($master)"
+    }
+  }
+  return "undriven"
+}
+
+# tracing
+set chained {}
+foreach {clock count first} $scan_chains {
+  set lengths {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    set stages [expr {$port eq "NULL" ? {} : [scan_stages [$port getNet] 0 0]}]
+    set names {}
+    set polarity {}
+    set sources {}
+    set deepest 0
+    set end ""
+    set broken ""
+    set inversions 0
+    while 1 {
+      if {[llength $stages] != 1} {
+        set broken "forks or breaks after [llength $names] flops ([llength $stages] next stages)"
+        break
+      }
+      lassign [lindex $stages 0] kind object inversions cells
+      set deepest [expr {max($deepest, $cells)}]
+      if {$kind eq "deep"} {
+        set broken "passes over $hop_limit buffers or inverters after [llength $names] flops, at [$object getName]"
+        break
+      }
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[dict exists $chained $object]} {
+        set broken "reaches [$object getName] again, already on chain [dict get $chained $object]"
+        break
+      }
+      dict set chained $object $bit
+      lappend names [$object getName]
+      lappend polarity [expr {$inversions % 2}]
+      dict incr sources [clock_source [$object findITerm CLK]]
+      set stages [scan_stages [[$object findITerm QN] getNet] [expr {$inversions + 1}] 0]
+    }
+    set length [llength $names]
+    lappend lengths $length
+    judge chain_${bit}_trace [expr {$broken eq ""}] \
+      [expr {$broken eq "" ? "$length flops, hop depth at most $deepest cells" : "scan_in\[$bit\] $broken"}]
+    judge chain_${bit}_end [expr {$end eq "scan_out\[$bit\]"}] "ends on '$end'"
+    judge chain_${bit}_polarity [expr {$end ne "" && $inversions % 2 == 0}] "$inversions inversions end to end"
+    judge chain_${bit}_clock [expr {[dict keys $sources] eq [list $clock]}] "clock sources $sources, expected $clock"
+
+    # order against the chain file
+    set rows [expr {[dict exists $listed $bit] ? [lsort -integer -index 0 [dict get $listed $bit]] : {}}]
+    set difference ""
+    if {[llength $rows] != $length} {
+      set difference "[llength $rows] rows listed"
+    }
+    set index 0
+    foreach row $rows {
+      lassign $row position instance inverted scan_in scan_out listed_clock
+      if {$position != $index || $instance ne [lindex $names $index] || $inverted != [lindex $polarity $index] \
+        || $scan_in ne "scan_in\[$bit\]" || $scan_out ne "scan_out\[$bit\]" || $listed_clock ne $clock} {
+        set difference "position $index: [lindex $names $index] traced, row '[join $row]' listed"
+        break
+      }
+      incr index
+    }
+    judge chain_${bit}_order [expr {$difference eq ""}] \
+      [expr {$difference eq "" ? "$length flops as listed" : $difference}]
+  }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  judge chain_${clock}_lengths [expr {$spread <= 1 && [tcl::mathfunc::max 0 {*}$lengths] <= $max_length}] \
+    "lengths $lengths, at most $max_length"
+}
+
+# flops on no chain
+set scan_flops 0
+set unchained {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $chained $inst]} {
+      lappend unchained [$inst getName]
+    }
+  }
+}
+judge chain_coverage [expr {$scan_flops > 0 && ![llength $unchained]}] \
+  "[dict size $chained] of $scan_flops scan flops on the chains, off: [lrange $unchained 0 2]"
+
 if {$failures} {
   puts "TOP FLOORPLAN CHECK FAIL ($failures)"
   exit 1

@@ -5,6 +5,11 @@
 # and wires are estimated from placement, as there.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+
+# The tree stage sizes clock wires on M5 (cts_pre.tcl) and has estimated
+# every wire when its hook reads the SDC, whose reference pins depend on it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # SETTINGS
 # One mode at one corner. FLAT_MODE, FLAT_CORNER, FLAT_SDC, FLAT_LIBS,
-# FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_TOP_SPEF, FLAT_BANK_SPEF and
-# FLAT_OUT come from make.
+# FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_TOP_SPEF, FLAT_BANK_SPEF,
+# FLAT_BANK_SDC, FLAT_BUDGETS and FLAT_OUT come from make.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -120,7 +120,7 @@ proc finish {} {
 
 # INPUTS
 set files [list $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_BANK_NETLIST) \
-  $::env(FLAT_TOP_SPEF) $::env(FLAT_BANK_SPEF) {*}$::env(FLAT_LIBS)]
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_BANK_SPEF) $::env(FLAT_BANK_SDC) $::env(FLAT_BUDGETS) {*}$::env(FLAT_LIBS)]
 foreach name $files {
   if {![file readable $name]} {
     fail "missing input $name"
@@ -235,6 +235,20 @@ foreach clock [all_clocks] {
   }
 }
 
+# Bank ports that the SDC holds at a constant, noted before test_mode is freed
+set held_ports [dict create]
+foreach bank $banks {
+  foreach pin [get_pins [escaped $bank]/*] {
+    set port [string range [get_full_name $pin] [string length $bank/] end]
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [escaped $bank]/$port]] {
+      set value [sta::pin_sim_logic_value $leaf]
+      if {$value in {0 1}} {
+        dict set held_ports $bank/$port $value
+      }
+    }
+  }
+}
+
 # In shift the SDC holds test_mode at 1, which holds every ICG's SE at 1. The
 # ASAP7 ICG model then offers only a falling GCLK edge, and OpenSTA leaves the
 # gated registers untimed. test_mode is freed here instead, so that both of
@@ -252,6 +266,7 @@ if {$::env(FLAT_MODE) eq "shift"} {
 # output edge only.
 set clock_pins [dict create]
 set latency [dict create]
+set spread [dict create]
 set unclocked [dict create]
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
@@ -269,6 +284,7 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pins $name $middle
   dict lappend latency [list $owner [join $clocks +]] $middle
   dict lappend latency [list all [join $clocks +]] $middle
+  dict lappend spread $owner [expr {($late - $early) / 2.0}]
 }
 
 # PATH SUMMARY
@@ -450,5 +466,268 @@ dict for {owner count} $unclocked {
   line "  $owner: $count register clock pins miss a clock edge, so their registers are not timed."
   fail "$count register clock pins in $owner miss a clock edge"
 }
+
+# BANK PORT BUDGETS
+# The top's side of every path across a bank port, against the table that
+# the bank SDCs read. M is the bank's mean register clock arrival from above,
+# S the group's setup share in this mode, H its hold figure, P the period and
+# U the setup uncertainty of the bank SDC. Arrivals and required times are the
+# session's own with its derates, late for setup and early for hold:
+#   input setup    M + S - latest arrival
+#   input hold     earliest arrival - (M + H)
+#   output setup   earliest setup required time - (M + P - U - S)
+#   output hold    M + H - latest hold required time
+# An output is taken to change at M + P - U - S at the latest, where the
+# bank's sign-off holds it, and at M + H at the earliest. U thus falls on the
+# bank's side, and the hold uncertainty on the side that captures.
+# The boundary net is charged whole to the top: an input is measured at its
+# loads inside the bank, an output at its driver inside the bank.
+# The bank SDC refers its delays to the register nearest its mean, at that
+# register's late arrival for -max and early arrival for -min. The mean serves
+# both here, as the budget defines it, and the spread is reported.
+line ""
+set budget_file $::env(FLAT_BUDGETS)
+set reader [interp create]
+if {[catch {$reader eval [list source $budget_file]; $reader eval {set bank_port_budgets}} bank_port_budgets]
+    || ![string is list $bank_port_budgets] || ![llength $bank_port_budgets]} {
+  fail "budget table [file tail $budget_file] gives no bank_port_budgets: $bank_port_budgets"
+  set bank_port_budgets {}
+}
+interp delete $reader
+
+set budget_groups [dict create]
+set other_mode {}
+foreach row $bank_port_budgets {
+  if {![string is list $row] || [llength $row] != 7} {
+    fail "budget row {$row} has no seven fields"
+    continue
+  }
+  lassign $row group direction patterns setup_func setup_shift hold modes
+  if {$direction ni {input output} || $modes ni {both func shift} || [dict exists $budget_groups $group]
+      || ![string is list $patterns] || ![llength $patterns]
+      || ![string is double -strict $setup_func] || ![string is double -strict $setup_shift]
+      || ![string is double -strict $hold]} {
+    fail "budget row {$row} is malformed"
+    continue
+  }
+  if {$modes ni [list both $mode]} {
+    lappend other_mode $group
+  }
+  dict set budget_groups $group [dict create direction $direction patterns $patterns \
+    share [expr {$mode eq "func" ? $setup_func : $setup_shift}] hold $hold \
+    timed [expr {$modes in [list both $mode]}]]
+}
+
+# Period and setup uncertainty of the bank
+set file [open $::env(FLAT_BANK_SDC)]
+set bank_sdc [read $file]
+close $file
+set periods [regexp -all -inline {(?n)^\s*create_clock\s.*-period\s+(\S+)} $bank_sdc]
+set uncertainties [regexp -all -inline {(?n)^\s*set_clock_uncertainty\s+-setup\s+(\S+)} $bank_sdc]
+set bank_period [lindex $periods 1]
+set uncertainty [lindex $uncertainties 1]
+if {[llength $periods] != 2 || [llength $uncertainties] != 2
+    || ![string is double -strict $bank_period] || ![string is double -strict $uncertainty]} {
+  fail "[file tail $::env(FLAT_BANK_SDC)] gives no single clock period and setup uncertainty"
+  set budget_groups {}
+}
+
+set budget_rows {}
+set unclocked_ports [dict create]
+if {[dict size $budget_groups]} {
+  quiet "required times" {sta::find_requireds}
+  line "Bank port budgets, the top's side (ps from the bank's mean register clock arrival,\
+    margin positive inside the budget):"
+  line [format "  %-17s %-13s %-9s %-6s %6s %9s  %-22s %5s %5s" bank group direction check budget margin \
+    "worst port" over ports]
+}
+foreach bank $banks {
+  if {![dict size $budget_groups]} {
+    break
+  }
+  set name [escaped $bank]
+  set keys [lsearch -all -inline -index 0 -exact [dict keys $latency] $bank]
+  if {[llength $keys] != 1} {
+    fail "$bank: no single register clock to count its budgets from"
+    continue
+  }
+  set clock [lindex $keys 0 1]
+  set reference [mean [dict get $latency [lindex $keys 0]]]
+  set period [get_property [get_clocks $clock] period]
+  if {abs($period - $bank_period) > 0.01} {
+    fail "$bank: clock $clock has a period of $period ps here and $bank_period ps in the bank SDC"
+    continue
+  }
+
+  # Port groups
+  set group_of [dict create]
+  dict for {group budget} $budget_groups {
+    foreach pattern [dict get $budget patterns] {
+      set pins [get_pins -quiet $name/$pattern]
+      if {![llength $pins]} {
+        fail "$bank: no port matches $pattern of budget group $group"
+      }
+      foreach pin $pins {
+        set port [string range [get_full_name $pin] [string length $bank/] end]
+        if {[dict exists $group_of $port] && [dict get $group_of $port] ne $group} {
+          fail "$bank: port $port is in budget groups [dict get $group_of $port] and $group"
+        }
+        dict set group_of $port $group
+        if {[get_property $pin direction] ne [dict get $budget direction]} {
+          fail "$bank: port $port of budget group $group is an [get_property $pin direction]"
+        }
+      }
+    }
+  }
+
+  # Every port outside the table must be a clock port.
+  foreach pin [get_pins $name/*] {
+    set port [string range [get_full_name $pin] [string length $bank/] end]
+    if {[dict exists $group_of $port]} {
+      continue
+    }
+    set leaves [get_pins -quiet -of_objects [get_nets -quiet $name/$port]]
+    if {![llength $leaves] || 0 in [lmap leaf $leaves {sta::is_clock $leaf}]} {
+      fail "$bank: port $port is in no budget group"
+    }
+  }
+
+  # Worst port of each group
+  dict for {group budget} $budget_groups {
+    if {![dict get $budget timed]} {
+      continue
+    }
+    set direction [dict get $budget direction]
+    set share [dict get $budget share]
+    set hold [dict get $budget hold]
+    set worst [dict create]
+    set over [dict create setup 0 hold 0]
+    set timed 0
+    set constant {}
+    foreach port [lsort -dictionary [dict keys [dict filter $group_of value $group]]] {
+      set leaves [get_pins -quiet -filter "direction == $direction" -of_objects [get_nets -quiet $name/$port]]
+      if {![llength $leaves]} {
+        fail "$bank: port $port has no [expr {$direction eq "input" ? "load" : "driver"}] inside the bank"
+        continue
+      }
+      # A port that the SDC holds has no path to judge.
+      if {[dict exists $held_ports $bank/$port]} {
+        lappend constant [dict get $held_ports $bank/$port]
+        continue
+      }
+      set late {}
+      set early {}
+      foreach leaf $leaves {
+        set vertex [lindex [$leaf vertices] 0]
+        foreach transition {rise fall} {
+          foreach min_max {max min} {
+            set iterator [$vertex path_iterator $transition $min_max]
+            while {[$iterator has_next]} {
+              set path [$iterator next]
+              set tag [$path tag]
+
+              # An arrival from an unclocked start, such as test_mode freed
+              # in shift, has no clock edge to count from. It is listed only.
+              if {[regexp {^\S+ \S+ [v^](?:max|min) unclocked } $tag]} {
+                dict set unclocked_ports $port $bank 1
+                continue
+              }
+              if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) [v^] } $tag -> launch] || [string match "* Filter *" $tag]} {
+                fail "$bank: port $port has a path that the check cannot read: $tag"
+                continue
+              }
+              if {$launch ne $clock} {
+                fail "$bank: port $port has a path of clock $launch, which its budget does not cover"
+                continue
+              }
+              set time [sta::time_sta_ui [expr {$direction eq "input" ? [$path arrival] : [$path required]}]]
+              if {[finite $time]} {
+                lappend [expr {$min_max eq "max" ? "late" : "early"}] $time
+              }
+            }
+            $iterator finish
+          }
+        }
+      }
+
+      if {![llength $late] || ![llength $early]} {
+        fail "$bank: port $port is not timed for both setup and hold"
+        continue
+      }
+      incr timed
+      if {$direction eq "input"} {
+        set margins [list setup [expr {$reference + $share - [tcl::mathfunc::max {*}$late]}] \
+          hold [expr {[tcl::mathfunc::min {*}$early] - $reference - $hold}]]
+      } else {
+        set margins [list setup [expr {[tcl::mathfunc::min {*}$late] - ($reference + $period - $uncertainty - $share)}] \
+          hold [expr {$reference + $hold - [tcl::mathfunc::max {*}$early]}]]
+      }
+      foreach {check margin} $margins {
+        if {$margin < 0} {
+          dict incr over $check
+        }
+        if {![dict exists $worst $check] || $margin < [lindex [dict get $worst $check] 0]} {
+          dict set worst $check [list $margin $port]
+        }
+      }
+    }
+
+    if {!$timed && ![llength $constant]} {
+      fail "$bank: budget group $group has no port to judge"
+    }
+    foreach check {setup hold} {
+      set figure [format %.0f [expr {$check eq "setup" ? $share : $hold}]]
+      set count [dict get $over $check]
+      if {$timed} {
+        lassign [dict get $worst $check] margin port
+        set text [ps $margin]
+        set value [format %.1f $margin]
+        set label $port
+        if {[llength $constant]} {
+          append label ", [llength $constant] held"
+        }
+      } elseif {[llength $constant]} {
+        set label "held at [join [lsort -unique $constant] ,]"
+        set text held
+        set value held
+      } else {
+        set label "no port judged"
+        set text none
+        set value none
+      }
+      line [format "  %-17s %-13s %-9s %-6s %6s %9s  %-22s %5d %5d" $bank $group $direction $check \
+        $figure $text $label $count $timed]
+      lappend budget_rows [join [list $mode $corner $bank $group $direction $check $figure $value $label \
+        $count $timed] "\t"]
+      if {$count} {
+        fail "$bank: $group, $direction $check over budget at $count ports, worst $port by [format %.1f [expr {-$margin}]] ps"
+      }
+    }
+  }
+}
+
+if {[llength $budget_rows]} {
+  line "  Period [format %.0f $bank_period] ps and setup uncertainty [format %.0f $uncertainty] ps from\
+    [file tail $::env(FLAT_BANK_SDC)], budgets from [file tail $budget_file]."
+  set halves [lmap bank $banks {
+    if {![dict exists $spread $bank]} continue
+    mean [dict get $spread $bank]
+  }]
+  line [format "  Half the early-late spread of the bank register clock arrivals is %.1f to %.1f ps. The bank\
+    SDC's reference register is that much later for -max and earlier for -min." \
+    [tcl::mathfunc::min {*}$halves] [tcl::mathfunc::max {*}$halves]]
+  if {[llength $other_mode]} {
+    line "  Timed in the other mode only: [join $other_mode {, }]."
+  }
+  if {[dict size $unclocked_ports]} {
+    set ports [lmap {port found} $unclocked_ports {format "%s (%d banks)" $port [dict size $found]}]
+    line "  Unclocked arrivals, which no budget can judge, also reach [join $ports {, }]."
+  }
+}
+set file [open [file join $out budgets.tsv] w]
+foreach row $budget_rows {
+  puts $file $row
+}
+close $file
 
 finish

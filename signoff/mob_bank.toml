@@ -27,8 +27,10 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [power]
 workload = "test=workload"
 
-# Bank port budgets: the top's side of each spine path takes 65% of the period
-# on setup; on hold the top holds its data 20 ps and the bank gives 20 ps back.
+# Bank port budgets (constraints/mob_bank.budgets.tcl): the top's side of
+# each spine path takes 65% of the period on setup, and more where the spine
+# path is long (replies, marks, releases, chain inputs in func); on hold the
+# top holds its data 20 ps and the bank gives 20 ps back.
 [[timing.port]]
 name = "*"
 input_ns = [0.020, 0.722]
@@ -36,3 +38,28 @@ output_ns = [-0.020, 0.722]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
+
+[[timing.port]]
+name = "rec_accept*"
+output_ns = [-0.020, 0.850]
+
+[[timing.port]]
+name = "mark_*"
+output_ns = [-0.020, 0.820]
+
+[[timing.port]]
+name = "parity_error"
+output_ns = [-0.020, 0.820]
+
+[[timing.port]]
+name = "flush_*"
+input_ns = [0.020, 0.850]
+
+[[timing.port]]
+name = "free_*"
+input_ns = [0.020, 0.850]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.850]

@@ -9,7 +9,8 @@ export DESIGN_NICKNAME = mob_bank
 
 include $(BANK_FLOW)/files.mk
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/,$(BANK_RTL))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mob_bank.func.sdc
+export BANK_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export SDC_FILE = $(BANK_CONSTRAINTS)/mob_bank.func.sdc
 
 # LIBRARIES
 # LVT comes first, so flops, taps and tie cells are LVT. RVT stays for the

@@ -1,17 +1,144 @@
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# BANK CLOCK TRUNK
+# The eight bank clock pins face the spine in four columns, south and north.
+# A buffer at the clock port drives the root buffer in the middle of the
+# spine, which drives one buffer between each pair of columns. Each of those
+# drives one buffer per column on the spine's centre line, and that one the
+# column's two pins. A buffer that would fall on the keep-out goes below it,
+# beside the south row. One buffer driving four pins gave them 125 to 140 ps
+# of slew.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend bank_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] [$inst findITerm clk]]
+  }
+}
+set columns [lsort -real -unique [lmap pin $bank_pins {lindex $pin 0}]]
+set rows [lsort -real -unique [lmap pin $bank_pins {lindex $pin 1}]]
+set spine_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2.0}]
+set ::trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+
+proc trunk_buffer {name x y input output} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x * $units > [$box xMin] - $units && $x * $units < [$box xMax] + $units
+        && $y * $units > [$box yMin] - $units && $y * $units < [$box yMax] + $units} {
+      set y [expr {[$box yMin] / double($units) - 3.0}]
+    }
+  }
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set clock_port [$block findBTerm clk]
+set box [$clock_port getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+set root_net [trunk_net clk_trunk_root]
+trunk_buffer clk_trunk_port $port_x $port_y [$clock_port getNet] $root_net
+
+set root_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+set spine_net [trunk_net clk_trunk_spine]
+trunk_buffer clk_trunk_root $root_x $spine_y $root_net $spine_net
+
+set half [expr {[llength $columns] / 2}]
+foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
+  set side_net [trunk_net clk_trunk_$side]
+  trunk_buffer clk_trunk_$side [expr {([lindex $group 0] + [lindex $group end]) / 2.0}] $spine_y \
+    $spine_net $side_net
+  foreach column $group {
+    set index [lsearch -exact $columns $column]
+    set column_net [trunk_net clk_trunk_column_$index]
+    trunk_buffer clk_trunk_column_$index $column $spine_y $side_net $column_net
+    foreach pin $bank_pins {
+      if {[lindex $pin 0] == $column} {
+        [lindex $pin 2] connect $column_net
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+
+# BANK OFFSET
+# The banks' registers are clocked TOP_BANK_OFFSET ps before the top's mean at
+# the fast corner, where the spine's hold into the banks is decided (doc/
+# budgets.rst). The trunk is mostly wire and scales less than the trees from
+# the fast corner to the slow one, so the offset is larger at the slow corner
+# and is reported. The bank's mean insertion delay is taken from its Liberty
+# view as the mean of the shortest and longest clock tree path, rise and fall.
+# Delay goes in at the root of whichever side is early.
+proc bank_insertion {file} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+  if {[llength $values] != 6} {
+    utl::error FLW 966 "No clock tree path in $file."
+  }
+  return [expr {([lindex $values 1] + [lindex $values 2] + [lindex $values 4] + [lindex $values 5]) / 4.0}]
+}
+set insertion [dict create slow [bank_insertion $::env(TOP_BANK_SLOW_LIB)] fast [bank_insertion $::env(TOP_BANK_FAST_LIB)]]
+
+proc bank_offset {insertion corner} {
+  set top_mean [mean_clock_arrival clk $corner]
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+      lappend arrivals [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+    }
+  }
+  set bank_mean [expr {[sta::time_sta_ui [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    + [dict get $insertion $corner]}]
+  return [expr {$top_mean - $bank_mean}]
+}
+
+for {set count 0} {$count < 40} {incr count} {
+  set gap [expr {$::env(TOP_BANK_OFFSET) - [bank_offset $insertion fast]}]
+  if {abs($gap) < 3} {
+    break
+  }
+  if {$gap > 0} {
+    set late [lindex [lmap iterm [[$clock_port getNet] getITerms] {
+      expr {[[$iterm getInst] getName] eq "clk_trunk_port" ? [continue] : [[$iterm getInst] getName]}
+    }] 0]
+  } else {
+    set late clk_trunk_root
+  }
+  lassign [[$block findInst $late] getLocation] x y
+  insert_buffer -load_pins [get_pins $late/A] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name clk_balance_$count -net_name clk_balance_net_$count \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]]
+  estimate_parasitics -placement
+}
+utl::info FLW 967 [format "%d buffers put the banks %.1f ps (fast) and %.1f ps (slow) before the top's mean." \
+  $count [bank_offset $insertion fast] [bank_offset $insertion slow]]
+
 # CLOCK BALANCE BETWEEN DOMAINS
 # In shift both clock ports carry the scan clock, and the paths between the
 # clk and pclk registers are timed as synchronous. The small pclk tree reaches
-# its registers about 370 ps (slow corner) before the clk tree, whose root
-# waits for the banks' insertion delay, and those paths then miss hold by that
-# much. Buffers at the pclk port delay its tree to the mean arrival of clk,
-# taken as the average of both corners.
-set ::clock_tree_built 1
-source $::env(TIMING_SDC)
-estimate_parasitics -placement
-
+# its registers well before the clk tree, and those paths would then miss
+# hold by the difference. Buffers at the pclk port delay its tree to the mean
+# arrival of clk, taken as the average of both corners.
 lassign $::env(CTS_BALANCE) late reference
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set port [$block findBTerm $late]
 set box [$port getBBox]
 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
@@ -79,6 +206,17 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 964 "$moved registers moved from branch nets to leaf nets."
+
+# CHAIN ORDER
+source $::env(SHARED_FLOW)/scan_order.tcl
+
+# HOLD DELAY CELLS
+# The platform bars every fractional-drive cell, the delay cells among them.
+# Hold repair may use HB1xp67 and HB2xp67, since one of them replaces two or
+# three buffers on a port path, and the tree is built by then, so none lands
+# on a clock net. HB3xp67 and HB4xp67 took 200 ps at the slow corner on a
+# port path with 610 ps of input delay.
+unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 
 # TIMING AFTER THE TREE
 source $::env(SHARED_FLOW)/cts_post.tcl

@@ -138,6 +138,37 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 utl::info FLW 975 "$over_limit register clock pins over $slew_limit ps at the slow corner."
 
+# NEW CLOCK WIRES
+# The nets that the slew round created or changed have no extracted wire, so
+# their new leaves looked early and hold optimistic (+10.5 ps here, +1.0 ps at
+# sign-off). Each new net gets the capacitance of a star from its driver on
+# M5. Changed nets keep their extracted wire.
+set clock_wire_cap 0.1716
+set estimated 0
+foreach net [lsort -unique $touched] {
+  if {![string match eco_clock_net_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set length 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set length [expr {$length + (abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+  }
+  set_load [expr {$length * $clock_wire_cap}] [get_nets [$net getName]]
+  incr estimated
+}
+utl::info FLW 976 "$estimated new clock nets given an estimated wire load."
+
 # HOLD
 # Hold is repaired against the extracted wires with a small margin, and setup
 # keeps its own. Every cell that the repair adds has its nets routed again.

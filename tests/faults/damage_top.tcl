@@ -16,4 +16,15 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# end cells of scan chains 49 and 51 trade inputs, so each chain keeps its
+# flops and order but ends on the other's scan_out
+set first [[$block findInst scan_end_49] findITerm A]
+set second [[$block findInst scan_end_51] findITerm A]
+set first_net [$first getNet]
+set second_net [$second getNet]
+$first disconnect
+$second disconnect
+$first connect $second_net
+$second connect $first_net
+
 write_db $::env(BAD_ODB)
