@@ -14,6 +14,6 @@ set bank_port_budgets {
   {releases     input  {flush_valid flush_index[*] flush_count[*] free_valid[*] free_index[*]} 850 6500 20 both}
   {reset        input  {reset}                                                          722 6500 20 both}
   {test         input  {test_mode scan_en}                                              722 6500 20 both}
-  {scan_in      input  {scan_in[*]}                                                     850 6500 20 both}
+  {scan_in      input  {scan_in[*]}                                                     900 6500 20 both}
   {scan_out     output {scan_out[*]}                                                    722 6500 20 both}
 }

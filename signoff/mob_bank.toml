@@ -62,4 +62,4 @@ input_ns = [0.020, 0.850]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.020, 0.850]
+input_ns = [0.020, 0.900]
