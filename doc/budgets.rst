@@ -6,9 +6,8 @@ every output from a register. Each path across a bank boundary is therefore a
 single cycle from a top register through the spine to a bank register, or back.
 We split that cycle between the two levels once, and the same budgets serve all
 eight placed copies. Budgets count from the mean clock arrival at the bank's
-registers (``at_mean_arrival``), because the top's tree reaches each bank clock
-pin early by the bank's insertion delay and bank and top registers are then
-clocked together.
+registers. The top's trunk clocks those registers a little ahead of its own,
+by the same amount in every bank.
 
 Derivation
 ----------
@@ -22,69 +21,85 @@ the 33 ps setup uncertainty is taken from it.
 
 We first gave every group the same split, 65% of the period to the top
 (722 ps). Flat timing of 7656ee1 then showed the top's side over 722 ps on
-three groups, while the bank used far less than its 356 ps on every group:
+two groups and close to it on two more, while the bank used far less than its
+356 ps on every group:
 
-====================== ========================== ========================= =====================
-group                  top's side, worst over the bank's side, worst in the  split now,
-                       eight banks (7656ee1, SS,  bank alone (ccb37dd, SS,  top / bank (ps)
-                       ps)                        ps)
-====================== ========================== ========================= =====================
-records, inputs        560                        155                       722 / 389
-replies, outputs       838                        117                       878 / 233
-invalidation, inputs   545                        148                       722 / 389
-marks, outputs         801                        206                       850 / 261
-releases, inputs       763                        142                       850 / 261
-reset, input           586                        210                       722 / 389
-test controls, inputs  static                     348 (``scan_en``)         722 / 389
-chain inputs, func     766                        132                       850 / 261
-chain outputs          706                        159                       722 / 389
-====================== ========================== ========================= =====================
+====================== ============================== ============================== ================
+group                  top's side, worst of the       bank's side, worst in the      split now, top /
+                       eight banks (7656ee1, SS, ps)  bank alone (ccb37dd, SS, ps)   bank (ps)
+====================== ============================== ============================== ================
+records, inputs        560                            140                            722 / 389
+replies, outputs       838                            133                            850 / 261
+invalidation, inputs   545                            132                            722 / 389
+marks, outputs         801                            222                            820 / 291
+releases, inputs       763                            127                            850 / 261
+reset, input           586                            194                            722 / 389
+test controls, inputs  static                         332 (``scan_en``)              722 / 389
+chain inputs, func     766                            116                            900 / 211
+chain outputs          706                            175                            722 / 389
+====================== ============================== ============================== ================
 
 The top's side of the replies and the marks runs from the bank pin along the
 spine into the 256:1 selects and the conflict vector at the middle of the die.
 The releases are broadcast from the flush registers at the spine's middle to
-the far columns. Those three groups, and the chain inputs in ``func``, take
-the larger share. Each new split leaves the top at least 40 ps over its worst
-figure of 7656ee1 and the bank at least 20 ps over its own. The chain inputs
-only matter for a scan capture at the functional clock. In ``shift`` every
-group keeps 65% of the 10 ns scan period, 6,500 ps.
+the far columns. Those three groups take the larger share. The chain inputs
+carry no data in ``func``, where ``scan_en`` is 0, so their ``func`` share
+only has to be met, and the top takes most of it. In ``shift`` every group
+keeps 65% of the 10 ns scan period, 6,500 ps.
 
-The banks' registers are clocked 20 ps before the top's mean (``doc/plan.rst``,
-*Clock plan*). Counted from the bank's mean, the paths into a bank then lose
-20 ps of the top's side, and those out of it gain 20 ps. The paths into a
-bank have the most room (records 162 ps, invalidation 177 ps in 7656ee1).
+The bank figures are counted from the bank's mean clock arrival. The bank's
+SDC counts each budget from the register nearest its mean, at that register's
+late arrival for a maximum delay and its early arrival for a minimum delay
+(``at_mean_arrival``), which at the slow corner lies about 16 ps after the
+mean for outputs. The bank's own sign-off therefore lets an output leave up
+to 16 ps later than the table assumes, and the splits keep that much and more
+on the bank's side: the marks leave the bank 222 ps after its mean, against
+the 258 ps that their 291 ps share leaves after the uncertainty.
+
+The banks' registers are clocked 25 ps before the top's mean at the fast
+corner (``doc/plan.rst``, *Clock plan*), and about twice that at the slow
+corner, where the trunk's wires slow down less than the trees' cells. Counted
+from the bank's mean, the paths into a bank therefore lose that offset from
+the top's side and those out of it gain it. In 7656ee1 the banks sat -9 to
++36 ps from the top's mean at the slow corner. Moved to 55 ps before it, the
+worst top's side of 7656ee1 into a bank comes to about 828 ps for the
+releases (bank 7), 840 ps for the chain inputs (bank 1) and 651 ps for the
+records (bank 2), and every group keeps its share.
 
 Hold into the bank: the top holds its data for 20 ps after the bank's mean
-clock (minimum input delay 20 ps). A launching flop's clock-to-output at the
-fast corner is about 27 ps after the 0.95 early derate. With the bank clocked
-20 ps ahead of the top's mean, a launching register may sit up to 27 ps before
-the top's mean and the data still changes 20 ps after the bank's edge. In
-7656ee1, with the banks clocked -2 to +36 ps from the top at the fast corner,
-the broadcast into bank 3 changed 15.5 ps before that bank's mean.
+clock (minimum input delay 20 ps). A launching register's data leaves at
+0.95 x (its latency) plus a clock-to-output of about 27 ps at the fast
+corner, both early-derated. With the top's mean at about 263 ps at the fast
+corner and the bank 25 ps ahead of it, a launching register with no wire after
+it may stand (27 + 25 - 20 - 0.05 x 263) / 0.95, about 20 ps, before the
+top's mean. The earliest top register stands 12 ps before it at the tree
+stage, and every spine path has wire and repeaters on top of that.
 
 Hold out of the bank: the bank holds its outputs for 20 ps after its mean
-clock (minimum output delay -20 ps), against a flop hold time of -5 to +7 ps
-and the 8 ps hold uncertainty at the capturing top register. That edge is the
-top's mean, so the top's capturing register needs about 8 ps of wire or logic
-after it, which every path out of a bank has.
-
-The bank's registered outputs reach their pins 117 ps (replies) and 206 ps
-(marks) after its mean clock at the slow corner, so the 233 ps and 261 ps of
-those groups leave the bank 83 ps and 22 ps after the uncertainty.
+clock (minimum output delay -20 ps), so they may change 5 ps before the top's
+mean at the fast corner. A capturing top register needs its hold time (up to
++7 ps), the 8 ps uncertainty and about 5% of its latency after that, about
+34 ps of wire and logic, which the top's side must hold. In 7656ee1 the
+shortest path out of a bank had 58 ps over its budget (bank 0, ``scan_out``).
+The bank's own SDC adds the 8 ps hold uncertainty to this check as well, so
+the bank side is held twice to it, which only makes it conservative.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, as at the
-top's ports. The figures stand in one table, ``constraints/mob_bank.budgets.tcl``,
-which the bank's SDC of each mode and the flat timing check both read, and in
-the bank's sign-off configuration as its port limits.
+top's ports. The top's flow holds every bank output to that load and every
+bank input to the cells' own 320 ps slew limit (``constraints/sendai_mob.flow.sdc``),
+since the bank's views carry neither limit. The figures stand in one table,
+``constraints/mob_bank.budgets.tcl``, which the bank's SDC of each mode and the
+flat timing check both read, and in the bank's sign-off configuration as its
+port limits.
 
 ========= ====== ============================== ======================== ===================
 direction mode   top's side, setup (ps)         hold (ps)                bank's side (ps)
 ========= ====== ============================== ======================== ===================
-input     func   722, or 850 for releases and   20 (input delay, min)    389 or 261, 33 of
-                 chain inputs (input delay,                              it uncertainty
-                 max)
-output    func   722, or 878 for replies and    -20 (output delay, min)  389, 233 or 261
-                 850 for marks (output delay,
+input     func   722, or 850 for releases and   20 (input delay, min)    389, 261 or 211,
+                 900 for chain inputs (input                             33 of it
+                 delay, max)                                             uncertainty
+output    func   722, or 850 for replies and    -20 (output delay, min)  389, 261 or 291
+                 820 for marks (output delay,
                  max)
 input     shift  6,500                          20                       3,500
 output    shift  6,500                          -20                      3,500

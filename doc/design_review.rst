@@ -5,7 +5,8 @@ Each row is a fault found in the plan, with the case that shows it and the fix
 that the plan and the interface specification now carry. Cycle 0 is the cycle
 in which a transfer is on the pins. A serious fault retires stale data, hangs
 retirement or misses a target. A minor one costs performance, margin or the
-meaning of a figure.
+meaning of a figure. Rows C1 to C8 come from the review of the revised clock
+plan and bank port budgets of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,81 @@ meaning of a figure.
      - routed count beside the synthesized one in the README: 176,568
        cells with tree, hold and repair buffers against 180,140 synthesized
        (``make check-targets`` at 7656ee1)
+   * - C1
+     - The bank trunk's offset was balanced on the average of the two
+       corners, 20 ps. The trunk is mostly wire and the trees mostly cells,
+       so one corner drifts from the other: at the tree stage the banks stood
+       41.7 ps ahead at the slow corner and 6.6 ps at the fast one, and with
+       the bank's latency at the pin's real slew about 10 ps behind the top
+       at the fast corner, where hold into the banks is decided.
+     - serious
+     - The offset is balanced at the fast corner alone, 25 ps, and the slow
+       corner's is reported (55 ps at the tree stage). The bank's insertion
+       delay is the mean of its four clock tree path figures.
+     - tree stage ``FLW-0967``; bank means by bank at both corners in
+       ``make flat-timing`` (``runs/flat_timing.rst``)
+   * - C2
+     - One trunk buffer drove four bank clock pins over about 150 um, and the
+       pins saw 125 to 140 ps of slew. That adds 23 ps (slow) and 11 ps
+       (fast) to the bank's own latency, which its Liberty view, written
+       without a driver, does not show to the top.
+     - serious
+     - Each column has a trunk buffer of its own driving its two pins, and
+       column 1's stands below the keep-out. The pins see 31 to 42 ps.
+     - tree stage (``runs/sendai_mob_clock_plan.rst``); flat timing
+   * - C3
+     - The hold budget into the bank allowed a launching top register to be
+       27 ps early, leaving out the 5% early derate on its own latency. At
+       263 ps of latency that is 13 ps, and a register 27 ps early changes
+       the bank input about 11 ps before the 20 ps promise.
+     - serious
+     - The allowance is now (27 + offset - 20 - 0.05 x latency) / 0.95, about
+       20 ps with the 25 ps offset. The earliest top register is 12 ps early
+       at the tree stage.
+     - flat timing, top's side against the budget: hold into every bank at
+       the fast corner in both modes
+   * - C4
+     - The bank's SDC counts an output budget from the late arrival of the
+       register nearest its mean, about 16 ps after the mean at the slow
+       corner. Counted from the mean the marks left 222 ps after it, 6 ps
+       inside the 228 ps that an 850 ps top share left, and a bank spending
+       its whole signed-off share against a top spending its whole share
+       would fail by about 26 ps.
+     - serious
+     - The marks give the top 820 ps and the replies 850 ps, so the bank
+       keeps 36 ps and more over its figure from the mean. The budget text
+       states the reference of the SDC against that of the budget.
+     - bank sign-off run; flat timing, top's side against the budget
+   * - C5
+     - Hold out of the bank was said to need about 8 ps of wire after the
+       top's capturing edge. The capturing register's hold time, the 8 ps
+       uncertainty and 5% of its latency come to about 34 ps.
+     - minor
+     - The text gives 34 ps. The top's side is judged against it by the flat
+       timing check.
+     - flat timing, hold out of every bank
+   * - C6
+     - The bank's SDC adds the 8 ps hold uncertainty to its output hold
+       check, and the top's capturing register adds its own, so the
+       uncertainty is counted twice on that path.
+     - minor
+     - None. It only makes the bank's side conservative, and the budget text
+       says so.
+     - bank sign-off run
+   * - C7
+     - The hold-at-ports note said that the specification's limits give a
+       least delay of 0 to every port group. They cover only the functional
+       groups in ``func``; the scan and test ports and ``shift`` take 0 from
+       the project's own configuration.
+     - minor
+     - The note says which limit comes from where.
+     - ``lock`` and ``sdc`` of the top's sign-off run
+   * - C8
+     - The 850 ps ``func`` share of the chain inputs was argued from a scan
+       capture at the functional clock, but with ``scan_en`` at 0 nothing
+       travels on a chain input in ``func``.
+     - minor
+     - The chain inputs give the top 900 ps in ``func`` only so that the
+       constraint is met. Their hold side matters in ``shift``, where it is
+       unchanged.
+     - flat timing, ``scan_in`` rows in both modes

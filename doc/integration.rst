@@ -122,10 +122,13 @@ The chip may change any input of ``clk`` or ``pclk`` as early as the mean
 clock arrival at our registers, and it must capture our outputs with a
 register whose hold time, counted from that same mean, is at most 0. These
 are minimum input and output delays of 0 against the mean. The
-specification's limits give 0 as the least input and output delay of every
-port group, and sign-off holds the SDC's minimum delays to at most that, so
-no larger promise from the chip can be counted on. The 8 ps hold uncertainty
-of the specification covers the skew between the chip's registers and ours.
+specification's limits give 0 as the least input and output delay of the
+functional port groups (``ld_``, ``l1d_``, ``ret_``, ``flush_``, ``l2_`` and
+``apb_``) in ``func``, and sign-off holds the SDC's minimum delays to at most
+that, so no larger promise from the chip can be counted on. Our own sign-off
+configuration gives the scan and test ports and every port in ``shift`` the
+same 0. The 8 ps hold uncertainty of the specification covers the skew
+between the chip's registers and ours.
 
 With no margin from outside, every port path carries its own hold delay. The
 capturing register is late-derated by 5% over its whole latency and the

@@ -16,6 +16,13 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
+# A bank built against the budgets of release 1.1 came out of routing with 24
+# pins of one u_lookup net at 323 to 343 ps of slew against the 320 ps limit,
+# where the placement estimate had met it, so slew and load repair keep 20%,
+# as at the top.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
