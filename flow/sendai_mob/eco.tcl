@@ -198,6 +198,59 @@ utl::info FLW 972 "$added cells added by hold repair."
 report_worst_slack -min
 report_worst_slack -max
 
+# SETUP AFTER HOLD
+# Hold repair after the tree can put its delay cell on a port net ahead of the
+# input buffer, so that a port whose other branch is a long path misses setup
+# at the slow corner (flush_count[6] through a 147 ps HB2xp67, -10.5 ps).
+# Every delay cell on a failing setup path steps down to a faster cell, and
+# hold repair then puts what the hold branch still needs behind the branch.
+set stepped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || ![regexp {^HB([12])xp67_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size vt]} {
+        continue
+      }
+      dict set swaps [$inst getName] [expr {$size == 2 ? "HB1xp67_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
+    }
+  }
+  if {![dict size $swaps]} {
+    break
+  }
+  dict for {name master} $swaps {
+    replace_cell $name $master
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend touched [$iterm getNet]
+      }
+    }
+    incr stepped
+  }
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+}
+utl::info FLW 977 "$stepped delay cells stepped down on failing setup paths, $added cells added by hold repair in all."
+report_worst_slack -min
+report_worst_slack -max
+
 # LEGALIZE AND ROUTE
 detailed_placement
 foreach inst $frozen {
