@@ -43,6 +43,9 @@ proc trunk_buffer {name x y input output} {
   return $inst
 }
 
+# The nets take other names than their buffers: a SPEF node of a net named
+# like an instance reads as a pin of that instance, and the net stays
+# unannotated.
 proc trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -53,21 +56,21 @@ set clock_port [$block findBTerm clk]
 set box [$clock_port getBBox]
 set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
 set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-set root_net [trunk_net clk_trunk_root]
+set root_net [trunk_net clknet_trunk_root]
 trunk_buffer clk_trunk_port $port_x $port_y [$clock_port getNet] $root_net
 
 set root_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
-set spine_net [trunk_net clk_trunk_spine]
+set spine_net [trunk_net clknet_trunk_spine]
 trunk_buffer clk_trunk_root $root_x $spine_y $root_net $spine_net
 
 set half [expr {[llength $columns] / 2}]
 foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
-  set side_net [trunk_net clk_trunk_$side]
+  set side_net [trunk_net clknet_trunk_$side]
   trunk_buffer clk_trunk_$side [expr {([lindex $group 0] + [lindex $group end]) / 2.0}] $spine_y \
     $spine_net $side_net
   foreach column $group {
     set index [lsearch -exact $columns $column]
-    set column_net [trunk_net clk_trunk_column_$index]
+    set column_net [trunk_net clknet_trunk_column_$index]
     trunk_buffer clk_trunk_column_$index $column $spine_y $side_net $column_net
     foreach pin $bank_pins {
       if {[lindex $pin 0] == $column} {

@@ -169,10 +169,40 @@ foreach net [lsort -unique $touched] {
 }
 utl::info FLW 976 "$estimated new clock nets given an estimated wire load."
 
+# DATA SLEW
+# The estimates of the flow can leave a long net over the slew limit once it
+# is extracted (one net of 74 loads at 347 ps against 320 ps). The design is
+# repaired on the extracted wires, and every net of a new or resized cell is
+# routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr repaired
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+utl::info FLW 978 "$repaired cells added or resized by the slew and load repair."
+
 # HOLD
-# Hold is repaired against the extracted wires with a small margin, and setup
-# keeps its own. Every cell that the repair adds has its nets routed again.
-set hold_margin 5
+# Hold is repaired against the extracted wires, and setup keeps its own
+# margin. The 10 ps of hold margin covers the reference register of the port
+# budgets, which sign-off picks again on the extracted wires, up to 7.7 ps
+# later at the slow corner than the one fixed at the tree stage (run record
+# *Hold margin between the flow and sign-off*). Every cell that the repair
+# adds has its nets routed again.
+set hold_margin 10
 set setup_margin 5
 report_worst_slack -min
 report_worst_slack -max
