@@ -158,155 +158,95 @@ input meets a flop at the pin and every output leaves one.
 Flat timing in the eight placed banks
 -------------------------------------
 
-The budgets are shown to hold by flat timing across both levels, in which the
-top's routed netlist is linked with the routed bank netlist in all eight
-instances, each with its own SPEF path. The figures below come from
-``make flat-timing`` at 7656ee1 on the sign-off layouts of the bank (ccb37dd)
-and of the top after the ECO (7656ee1), as recorded in the run record *Flat
-timing across both levels*. The tables are the per-bank sections of that
-run's report, in ps. A slack marked (est) rests on a path through the SRAM's
-typical-only timing model and is an estimate.
+The budgets are shown by flat timing across both levels, in which the top's
+routed netlist is linked with the routed bank netlist in all eight instances,
+each with its own SPEF path. The figures below come from ``make flat-timing``
+on the sign-off layouts of the 1.1 build, the bank of 80ce474 and the top
+after the ECO of 9014cbd. A slack marked (est) rests on a path through the
+SRAM's typical-only timing model and is an estimate. Into a bank is any path
+through one of its input pins, out of a bank any path through one of its
+output pins, and inside a bank any path that starts and ends on its own
+cells. Banks 0 to 3 are the south row (R0) and 4 to 7 the north row (MX), in
+columns from west to east.
 
-Into a bank is any path through one of its input pins, out of a bank any path
-through one of its output pins, and inside a bank any path that starts and
-ends on its own cells. Banks 0 to 3 are the south row (R0) and 4 to 7 the
-north row (MX), in columns from west to east.
-
-``func``, slow corner (SS, 0.63 V, 100 C):
+``func``, slow corner (SS, 0.63 V, 100 C), and fast corner (FF), in ps:
 
 ==== =========== ============= ============= ========== ============ ============
 bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
+                                             (FF)       (FF)         (FF)
 ==== =========== ============= ============= ========== ============ ============
-0    +219.7      +182.1        +12.9         +76.9      +107.2       +38.4
-1    +194.6      +207.3        +9.2          +76.6      +153.7       +38.2
-2    +120.2      +158.9        +14.9         +74.5      +179.6       +38.4
-3    +75.9       +81.2         +8.5          +66.5      +138.6       +37.5
-4    +238.5      +221.6        +12.9         +61.5      +126.8       +38.4
-5    +192.3      +247.2        +11.6         +79.7      +122.1       +38.4
-6    +112.3      +193.8        +13.5         +80.8      +130.4       +38.4
-7    +47.8       +118.7        +7.0          +78.3      +149.3       +36.1
-==== =========== ============= ============= ========== ============ ============
-
-``func``, fast corner (FF):
-
-==== =========== ============= ============= ========== ============ ============
-bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
-==== =========== ============= ============= ========== ============ ============
-0    +339.6      +388.3        +421.2 (est)  +43.3      +58.1        +11.3
-1    +313.6      +315.4        +418.0 (est)  +6.5       +100.2       +8.5
-2    +373.2      +342.3        +422.4 (est)  +18.1      +102.7       +12.7
-3    +328.8      +341.9        +417.4 (est)  +1.9       +88.2        +8.0
-4    +353.9      +382.7        +421.1 (est)  +31.1      +74.9        +11.3
-5    +346.8      +371.5        +419.7 (est)  +24.6      +64.2        +10.1
-6    +348.3      +387.1        +421.4 (est)  +21.8      +68.0        +11.5
-7    +376.9      +352.6        +415.9 (est)  +8.6       +97.3        +6.5
+0    +242.0      +222.3        +15.5         +32.9      +57.2        +11.8 (est)
+1    +180.9      +238.1        +15.5         +41.5      +27.5        +12.1 (est)
+2    +227.4      +234.7        +15.5         +41.5      +56.4        +11.8 (est)
+3    +121.8      +195.1        +15.5         +36.4      +58.4        +11.9 (est)
+4    +239.6      +245.3        +15.5         +27.4      +56.0        +11.9 (est)
+5    +262.4      +231.3        +15.5         +16.0      +20.1        +11.6 (est)
+6    +216.7      +260.9        +15.5         +29.8      +45.6        +11.8 (est)
+7    +117.2      +191.4        +15.5         +30.7      +76.5        +11.9 (est)
 ==== =========== ============= ============= ========== ============ ============
 
-``shift``, slow corner:
+In ``shift`` every setup slack is above +5,627 ps, and the hold slacks are
+within 1 ps of those above. Every path into, out of and inside every bank
+meets setup and hold in both modes at both corners, and each bank keeps more
+than 5 ps of its own setup and hold inside it (+15.5 ps and +11.6 ps).
 
-==== =========== ============= ============= ========== ============ ============
-bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
-==== =========== ============= ============= ========== ============ ============
-0    +5,670.9    +5,711.3      +8,901.9      +70.4      +113.7       +38.4
-1    +5,645.9    +5,644.1      +8,898.2      +76.6      +160.3       +38.2
-2    +5,679.0    +5,636.4      +8,903.9      +68.0      +186.1       +38.4
-3    +5,644.5    +5,691.3      +8,897.5      +63.7      +145.1       +37.5
-4    +5,689.8    +5,706.7      +8,901.9      +55.0      +133.4       +38.4
-5    +5,643.5    +5,683.9      +8,900.5      +73.2      +128.6       +38.4
-6    +5,643.7    +5,697.2      +8,902.5      +80.8      +137.0       +38.4
-7    +5,672.1    +5,667.3      +8,896.0      +74.0      +155.8       +36.1
-==== =========== ============= ============= ========== ============ ============
-
-``shift``, fast corner:
-
-==== =========== ============= ============== ========== ============ ============
-bank into, setup out of, setup inside, setup  into, hold out of, hold inside, hold
-==== =========== ============= ============== ========== ============ ============
-0    +5,787.6    +5,828.3      +9,310.2 (est) +39.6      +61.8        +11.3
-1    +5,761.7    +5,755.4      +9,307.0 (est) +6.5       +100.2       +8.5
-2    +5,821.3    +5,782.2      +9,311.4 (est) +18.1      +106.4       +12.7
-3    +5,776.9    +5,781.8      +9,306.4 (est) +1.9       +91.9        +8.0
-4    +5,802.0    +5,822.6      +9,310.1 (est) +27.4      +78.6        +11.3
-5    +5,794.9    +5,811.4      +9,308.7 (est) +24.6      +67.9        +10.1
-6    +5,796.3    +5,827.0      +9,310.4 (est) +21.8      +71.8        +11.5
-7    +5,825.0    +5,792.5      +9,304.9 (est) +8.6       +101.0       +6.5
-==== =========== ============= ============== ========== ============ ============
-
-Every path into, out of and inside every bank meets setup and hold in both
-modes at both corners, and all four sessions pass. The tightest figures are
-these:
-
-* Setup inside bank 7 at the slow corner is +7.0 ps, from ``rec_set_q[10]``
-  to the write clock gate of way 0. The same path has +12.6 ps in the bank
-  alone.
-* Hold inside bank 7 at the fast corner is +6.5 ps, on a scan path of
-  ``u_entries`` that has +12.2 ps in the bank alone.
-* Hold at a boundary into bank 3 at the fast corner is +1.9 ps.
-
-The worst hold of the whole design is the top's own, +1.1 ps at the fast
-corner from ``u_retire_check.data_c1[4]_reg`` to ``u_replay.data_q[4]_reg``.
-
-The mean clock arrival at each bank's registers lies -8.7 to +36.3 ps from
-that of the top's registers at the slow corner, and -2.3 to +36.1 ps at the
-fast one, in the same run. Banks 2 and 3 are the latest at both corners.
+The banks' registers sit 57 to 76 ps before the top's mean at the slow corner
+and 25 to 40 ps before it at the fast one, against the flow's estimate of 51
+and 23 ps. Bank 5, whose pin is reached over the keep-out, is the latest of
+the eight at both corners.
 
 The top's side against its budget
 ---------------------------------
 
-Flat timing judges each path end to end, so a path can meet while the top
-uses more than its 722 ps, as long as the bank uses less than its share. We
-checked the top's side on the worst path of each bank in the same run. The
-arrival at the bank pin is that of the last cell before it (into a bank) or
-of the bank's output buffer (out of a bank), and the reference is that bank's
-mean register clock arrival from the same report. The net that crosses the
-pin is counted on the bank's side for inputs and on the top's side for
-outputs, so the setup figures into a bank are a few ps optimistic, and the
-hold figures and those out of a bank a few ps pessimistic.
+The flat timing script also judges the top's side alone. For every bank, port
+group, mode and corner it takes every path through the group's pins, counts
+from that bank's mean register clock arrival, and holds the latest arrival
+(inputs) or the earliest required time (outputs) to the setup share, and the
+earliest arrival or latest hold requirement to the 20 ps hold figure. The
+whole net that crosses the port is charged to the top. The worst port of each
+group over the eight banks, margin in ps, positive inside the budget:
 
-==== ============================== ============= ================================= ============
-bank out of, setup (slow)           top's margin  into, hold (fast)                 top's margin
-                                    on 722 ps                                       on 20 ps
-==== ============================== ============= ================================= ============
-0    ``rec_accept[2]`` to           -8.3          ``scan_in[1]``                    +25.0
-     ``conflict[137]``
-1    ``scan_out[6]``                +28.1         ``u_intake.bank_valid_q[5]``      -17.5
-2    ``rec_accept[2]`` to           -41.8         ``u_inv_steer.valid_q[2]``        -9.4
-     ``conflict[137]``
-3    ``rec_accept[2]`` to           -108.2        ``u_inv_steer.line_q[5]``         -35.5
-     ``conflict[137]``
-4    ``rec_accept[2]`` to           +21.6         ``scan_in[25]``                   +8.2
-     ``conflict[137]``
-5    ``scan_out[30]``               +70.7         ``u_intake.bank_valid_q[15]``     +2.1
-6    ``rec_accept[2]`` to           -5.5          ``u_inv_steer.valid_q[6]``        -1.9
-     ``conflict[137]``
-7    ``rec_accept[2]`` to           -83.1         ``u_inv_steer.line_q[8]``         -20.6
-     ``conflict[137]``
-==== ============================== ============= ================================= ============
+============ ========= ===== ============ ============ ============ ============
+group        direction check func slow    func fast    shift slow   shift fast
+============ ========= ===== ============ ============ ============ ============
+records      input     setup -16.7 (7)    +288.0       +5,761.3     +6,066.0
+records      input     hold  +93.0        +30.9        +93.0        +30.9
+replies      output    setup +114.9       +418.6       +5,764.9     +6,068.6
+replies      output    hold  +14.9        +8.4         +14.9        +8.4
+invalidation input     setup +114.9       +361.9       +5,892.9     +6,139.9
+invalidation input     hold  +103.1       +36.4        +103.1       +36.4
+marks        output    setup +72.6        +370.6       +5,752.6     +6,050.6
+marks        output    hold  +27.4        +22.2        +27.4        +22.2
+releases     input     setup +37.1        +373.7       +5,687.1     +6,023.7
+releases     input     hold  +110.6       +44.3        +110.6       +44.3
+reset        input     setup +165.5       +391.0       held         held
+reset        input     hold  +204.7       +93.3        held         held
+scan_in      input     setup +135.6       +207.6       +2,293.3     +2,363.4
+scan_in      input     hold  +11.4        -7.9 (5)     +10.5        -8.9 (5)
+scan_out     output    setup +49.7        +73.7        +2,380.0     +2,406.0
+scan_out     output    hold  +82.3        +58.8        +83.3        +59.8
+============ ========= ===== ============ ============ ============ ============
 
-These are the worst paths end to end and not necessarily the worst against
-the budget, so the overruns are lower bounds. The reply path of banks 1 and 5
-is not in the table, since their worst path out is a chain output.
+The test controls are held by case analysis in every session and take no
+budget there. Two groups miss, and the run fails:
 
-* The reply path from ``rec_accept`` through the refusal sets of the conflict
-  vector takes up to 108 ps more than the top's 722 ps (bank 3). It meets
-  because the bank drives ``rec_accept`` 154 to 167 ps after its mean clock,
-  well inside its 356 ps.
-* At the fast corner the spine broadcast into bank 3 changes 15.5 ps before
-  that bank's mean clock, 35.5 ps earlier than the 20 ps that the top
-  guarantees, and banks 1, 2, 6 and 7 are short as well. The bank registers
-  are clocked up to 36.1 ps later than the top's, far more than the 7 ps of
-  skew that the hold budget allows the top. At the slow corner, of the worst
-  paths into each bank only that into bank 3 is short, by 7.6 ps. The bank's
-  side absorbs the difference, with +1.9 ps left end to end into bank 3.
-* The chain inputs ``scan_in`` of banks 0, 1 and 5 take up to 42 ps more than
-  722 ps at the slow corner in ``func`` (16.2 ps into bank 0, 42.4 ps into
-  banks 1 and 5, while bank 4 has 2.1 ps to spare), since the top's own port
-  budget of 555 ps and the port and hold buffers come first. This only matters for a scan capture at the
-  functional clock. The worst path into banks 2, 3, 6 and 7 starts at
-  ``u_flush.range_first[4]`` and leaves the top 269 to 295 ps, so the chain
-  inputs of those banks were not judged.
+* ``rec_index[22]`` reaches banks 7 and 3 16.7 ps and 14.5 ps after the end
+  of its 722 ps at the slow corner. The banks stand up to 76 ps ahead of the
+  top there, 25 ps more than the flow estimated, and the records are the one
+  input group that kept the 722 ps share.
+* ``scan_in`` of banks 4 and 5 changes up to 3.2 ps and 8.9 ps too early at
+  the fast corner. The top's chain inputs reach those banks over short wires from
+  the port buffers.
 
-The budgets therefore hold in all eight placed copies for the bank as it is
-built, but a bank that spends its whole share on ``rec_accept`` or on its
-hold margin would fail in context. The top's side of these paths is not
-judged against the budget by any check today.
+Every path meets end to end, because the bank uses less than its share. The
+top's sign-off does not see these, since the top is built against the bank's
+real views and not against the budgets. Putting the budgets into the top's
+flow as timing views of their own is the fix that we have not made.
+
+The same run counts the top's own port budgets from the mean of all
+registers, banks included, because the banks are not macros there. With the
+banks clocked ahead, that reference stands about 60 ps before the top's mean
+at the slow corner, and the top's input ports miss hold by up to 48.6 ps
+(``ret_data[15]``). The top's sign-off, which counts from the top's
+registers, finds +1.5 ps on the same endpoint. These stand in
+``signoff/pending``.

@@ -31,14 +31,26 @@ top, buffer distance 40  4215250 tree         +8.0     --       +23.2     not ru
 top, bank of ccb37dd     7656ee1 tree         -16.6    --       -3.1      not run  not run 3,152 hold buffers (flow figures)
 top, bank of ccb37dd     7656ee1 routed, ECO  +23.2    0        +1.0      0        0       1,897 um2 cells; IR 1.25%; PASS
 release 1.0, clean       7656ee1 routed, ECO  +23.2    0        +1.0      0        0       both levels PASS, --release too
+top, bank trunk, 1.1     7656ee1 tree         +17.1    --       +2.5      not run  not run 2,784 hold cells (flow figures)
+top, chains by leaf      7656ee1 tree         +17.1    --       +7.1      not run  not run 2,514 hold cells (flow figures)
+top, hold margin 15 ps   7656ee1 tree         +17.0    --       +14.9     not run  not run 1,359 hold cells (flow figures)
+top, HB1/HB2 for hold    7656ee1 tree         -16.1    --       +14.9     not run  not run 896 hold cells (flow figures)
+bank, 1.1 budgets        0052030 routed       +8.6     0        +10.6     0        0       slew 342.7 ps on one net; FAIL
+bank, slew margin 20%    80ce474 routed       +8.6     0        +10.6     0        0       2,621 um2 cells; IR 0.27%; PASS
+top, 1.1, tree stage     80ce474 tree         -19.3    --       +15.0     not run  not run 966 hold cells (flow figures)
+top, 1.1, ECO            80ce474 routed, ECO  -10.5    -13.7    +7.2      0        not run flow's final report; setup open
+top, 1.1, ECO step-down  9c336cd routed, ECO  +30.0    0        -9.3      0        0       1,762 um2 cells; FAIL (net names)
+bank, 1.1 build          80ce474 routed       +8.6     0        +10.6     0        0       sign-off PASS (9014cbd run)
+top, 1.1 build           9014cbd routed, ECO  +26.3    0        +1.5      0        0       1,766 um2 cells; IR 1.41%; PASS
+flat timing, 1.1 build   9014cbd flat         +15.5    0        -48.6     --       --      fails: two budget groups, port hold
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
 the bank's port budget. It was kept only in a scratch folder and decided the
 soft blockages over the bank rows (``sendai_mob_place_spine.rst``).
 
-CI: ``.ci/run`` on a clean clone of bf7fe9b, with an empty HOME and
-``CI=true``, passed in 925 s (4e8648c: 1,120 s). Every check that
+CI: ``.ci/run`` on a clean clone of 9014cbd, with an empty HOME and
+``CI=true``, passed in 1,105 s beside a layout build (bf7fe9b: 925 s). Every check that
 ``make ci`` ran before still runs.
 
 Records
@@ -64,6 +76,10 @@ Records
 * ``handoff.rst``: the hand-off views and pin order, with resolved SDCs.
 * ``sendai_mob_eco.rst``: the top rebuilt against the bank of ccb37dd, and
   the ECO round for clock slew and hold.
+* ``sendai_mob_hold_margin.rst``: the flow's hold against sign-off's,
+  endpoint by endpoint, and the 15 ps margin.
+* ``sendai_mob_release_1_1.rst``: the builds of release 1.1, bank trunk,
+  chains by leaf and split budgets.
 
 Release 1.0
 -----------

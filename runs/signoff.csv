@@ -5,34 +5,34 @@ mob_bank,bench_records_per_kcycle,3000
 mob_bank,bench_retirements_per_kcycle,4000
 mob_bank,bench_workload_end_ns,1430
 mob_bank,bench_workload_start_ns,318
-mob_bank,cell_area_um2,2625.27
+mob_bank,cell_area_um2,2620.54
 mob_bank,core_area_um2,5496.37
 mob_bank,die_area_um2,5704.43
 mob_bank,excepted_endpoints,0
 mob_bank,exceptions,2
-mob_bank,hold_slack_ns,0.012176
+mob_bank,hold_slack_ns,0.010575
 mob_bank,period_ns,1.111
-mob_bank,power_mw,16.7529
-mob_bank,setup_slack_ns,0.008519
+mob_bank,power_mw,16.7166
+mob_bank,setup_slack_ns,0.008621
 mob_bank,synth_cells,21064
 mob_bank,timed_endpoints,7172
-mob_bank,wire_length_um,125409
+mob_bank,wire_length_um,125055
 sendai_mob,bench_cycles,1934
 sendai_mob,bench_invalidations_per_kcycle,1000
 sendai_mob,bench_records_per_kcycle,3000
 sendai_mob,bench_retirements_per_kcycle,4000
 sendai_mob,bench_workload_end_ns,1430
 sendai_mob,bench_workload_start_ns,318
-sendai_mob,cell_area_um2,1896.97
+sendai_mob,cell_area_um2,1765.75
 sendai_mob,core_area_um2,76276.4
 sendai_mob,die_area_um2,77618
 sendai_mob,excepted_endpoints,152
 sendai_mob,exceptions,14
-sendai_mob,hold_slack_ns,0.000968
+sendai_mob,hold_slack_ns,0.001503
 sendai_mob,max_delays_ns,11.111
 sendai_mob,period_ns,1.111
-sendai_mob,power_mw,143.066
-sendai_mob,setup_slack_ns,0.023155
+sendai_mob,power_mw,142.463
+sendai_mob,setup_slack_ns,0.026339
 sendai_mob,synth_cells,11604
 sendai_mob,timed_endpoints,9804
-sendai_mob,wire_length_um,327399
+sendai_mob,wire_length_um,326149

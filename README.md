@@ -13,45 +13,51 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Both levels are routed to GDS and **signed off** (`SIGNOFF PASS`): the bank
-at ccb37dd and the top at 7656ee1, built against that bank and closed by the
-scripted ECO stage. The flat timing run across both levels, the scan shift
-and four-state reset simulations, the floorplan checks on the routed
-databases and the target check all pass on the same layouts. Release 1.0 is
-described under Release.
+Release 1.0 (tag `v1.0`, commit 7656ee1) is **signed off** at both levels
+(`SIGNOFF PASS`) with every own script passing; it is described under
+Release. The current flow is the work towards release 1.1: a clock trunk of
+its own for the banks, chains stitched by clock leaf, a hold margin set from
+the flow-to-sign-off gap, and bank port budgets split per group and judged on
+the top's side. Built from a clean checkout (9014cbd), both levels give
+`SIGNOFF PASS`, and the top's hold cells at the tree stage fell from 3,152 to
+966. Flat timing still fails (listed in `signoff/pending`), so 1.1 is not
+released.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. Bank figures are from the sign-off run of
-ccb37dd, top figures from the sign-off run of the ECO layout of 7656ee1.
+model, so they are estimates. Figures are those of the 1.1 build from a clean
+checkout: the bank's sign-off run at 80ce474 and the top's at 9014cbd (the
+bank is unchanged between them), with `signoff run --record` on the same
+layouts. Release 1.0's figures are under Release.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.5 ps, hold +12.2 ps; top: setup +23.2 ps, hold +1.0 ps (FF) | bank ccb37dd `signoff run signoff/mob_bank.toml`; top 7656ee1 (`make top-eco`) `signoff run signoff/sendai_mob.toml` |
-| scan shift at 100 MHz | no miss | bank: setup +3,257 ps, hold +12.2 ps; top: setup +5,206 ps, hold +1.0 ps | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes both modes at both corners; whole design setup +7.0 ps, hold +1.1 ps; worst inside a bank setup +7.0 ps (bank 7), hold +6.5 ps | 7656ee1 `make flat-timing` (`runs/flat_timing.rst`) |
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +26.3 ps, hold +1.5 ps (FF) | bank 80ce474, top 9014cbd (`make signoff`, `make top-eco`) |
+| scan shift at 100 MHz | no miss | bank: setup +3,259 ps, hold +10.6 ps; top: setup +5,318 ps, hold +1.5 ps | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | **fails**: every bank boundary meets end to end (inside a bank setup +15.5 ps, hold +11.6 ps), but the top's side misses two budgets by 16.7 ps and 8.9 ps, and the top's input ports miss hold by up to 48.6 ps against the mean of all registers (`signoff/pending`) | 9014cbd `make flat-timing` |
 | record throughput | 3,000 per kcycle | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | as above |
 | retirement throughput | 4,000 per kcycle | 4,000 | as above |
 | record to reply | at most 5 cycles | 4 cycles, checked on every record | all bench runs |
 | invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
 | size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604), `WAYS` = 3, 24 SRAMs | 0a847d6 `make bank-synth top-synth` |
-| size, all levels routed | reported beside it | 176,568 (8 x 20,060 + 16,088), with tree, hold and repair buffers | ccb37dd and 7656ee1, `make check-targets` |
+| size, all levels routed | reported beside it | 174,184 (8 x 20,010 + 14,104), with tree, hold and repair buffers | 80ce474 and 9014cbd sign-off runs |
 | die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um at 53.7% | RTL freeze at 0a847d6, `doc/plan.rst`; `goals` of both sign-off runs |
-| channels between banks | at most 12 um | 10 um | `make check-final` at 7656ee1 |
-| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 7656ee1 |
-| SLVT share | at most 32% of cells | bank 1.7%, top 11.1%, all levels 2.5% | `make check-targets` on ccb37dd and 7656ee1 |
+| channels between banks | at most 12 um | 10 um | `make check-final` at 9014cbd |
+| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 9014cbd |
+| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | `make check-targets` at 9014cbd |
 | layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | floorplan checks; `routing` of both sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.25% (1.52% together) | bank ccb37dd; top 7656ee1; `make check-targets` |
-| clock slew at TT | at most 60 ps | bank 37.4 ps, top 47.2 ps | both sign-off runs |
-| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank ccb37dd, top 7656ee1 sign-off runs |
-| power at the workload, TT | reported | top 143.1 mW, of which 134.0 mW in the eight banks; bank 16.75 mW | both sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 80ce474; top 9014cbd |
+| clock slew at TT | at most 60 ps | bank 42.1 ps, top 35.2 ps | both sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank 80ce474, top 9014cbd sign-off runs |
+| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | both sign-off runs |
 | RTL coverage of the bench | 90% of lines and branches | bank 100% / 100%, top 100% / 98.6% | `signoff run --only coverage` at both levels, in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | bank f120886 `signoff run signoff/mob_bank.toml --only bench,coverage,mutants`; top e70215b |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 7656ee1 |
-| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 7656ee1; in CI on the placed ones |
-| hand-off views | every view reads back | 15 views read back | 7656ee1 `make handoff` (`runs/handoff.rst`) |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 9014cbd |
+| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 9014cbd (top chains in their order after the tree); in CI on the placed ones |
+| top's hold cells at the tree stage (project target) | at most 1,200 | 966 (input ports 789, scan 67, top to top 76), from 3,152 at 7656ee1 | 80ce474 tree stage, `scripts/clock_plan_report.tcl` (`runs/sendai_mob_release_1_1.rst`) |
+| hand-off views | every view reads back | 15 views read back | 9014cbd `make handoff` (89 s); 7656ee1 in `runs/handoff.rst` |
 
 ## Status
 
@@ -62,19 +68,24 @@ by mode, the flow of both levels to GDS with its floorplan, pin,
 power-grid, scan, clock-tree, routing and ECO scripts, and the hand-off:
 views (`make handoff`), bank port budgets (`doc/budgets.rst`), generated pin
 tables (`doc/pins_*.csv`, `make pin-order`) and integration notes
-(`doc/integration.rst`). `signoff/pending` is empty.
+(`doc/integration.rst`). `signoff/pending` holds the flat timing row.
 
-Open, none of them a sign-off miss:
+Open:
 
-- The top's worst hold is +1.0 ps at the fast corner, on the replay register
-  that the ECO gave a clock buffer of its own. The ECO repaired hold before
-  that buffer's nets had parasitics and estimated +10.5 ps
-  (`runs/sendai_mob_eco.rst`).
-- The tree stage still adds about 3,150 hold buffers, half on input ports and
-  four tenths on scan paths, from the derated latency of about 500 ps behind
-  a fixed port budget and the register tree's skew by distance
-  (`runs/sendai_mob_clock_plan.rst`). A shorter latency needs a faster trunk
-  or a shorter tree inside the bank, and neither was tried.
+- Flat timing fails at 9014cbd (`signoff/pending`). The top's side of
+  `rec_index[22]` into bank 7 is 16.7 ps over its 722 ps (SS), and of
+  `scan_in[2]` into bank 5 8.9 ps short of the 20 ps hold promise (FF). The
+  banks stand 57 to 76 ps ahead of the top's mean at the slow corner, where
+  the flow's estimate was 51 ps. The flat run also counts the top's port
+  budgets from the mean of all registers, banks included, which that offset
+  moves about 60 ps ahead of the top's own mean. The top's input ports then
+  miss hold by up to 48.6 ps there, while the top's sign-off, which counts
+  from the top's registers, finds +1.5 ps. Which reference the flat run should
+  use for the top's ports is not settled.
+- The top's worst hold at sign-off is +1.5 ps at the fast corner on
+  `ret_data[15]`, an input port.
+- Release 1.1 (clean `make signoff`, `make handoff`, `signoff run --release`,
+  tag `v1.1`) has not been made.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF.
 - Points for chip integration are listed in `doc/integration.rst`.
@@ -99,8 +110,9 @@ checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-A rehearsal on a clean clone of bf7fe9b, with an empty HOME and CI=true,
-passed in 15 minutes 25 seconds (925 s).
+A rehearsal on a clean clone of 9014cbd, with an empty HOME and CI=true,
+passed in 18 minutes 25 seconds (1,105 s), while a layout build ran beside
+it.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
@@ -113,7 +125,15 @@ committed layout pictures from the final databases.
 
 ## Release
 
-Release 1.0 is commit 7656ee1 (tag `v1.0`). Both levels are signed off.
+Release 1.1 has not been made: its flat timing still fails (Status). Its
+builds are recorded in `runs/sendai_mob_release_1_1.rst`.
+
+Release 1.0 is commit 7656ee1 (tag `v1.0`), and the tag stays buildable.
+Both levels are signed off. Its figures were bank setup +8.5 ps, hold
++12.2 ps, 20,060 cells, 16.75 mW; top setup +23.2 ps, hold +1.0 ps, clock
+slew 47.2 ps, IR 1.25%, 16,088 cells, 143.1 mW, with 3,152 hold cells at the
+top's tree stage, and flat timing passing end to end without a check of the
+top's side against the budgets.
 
 On a clean checkout of 7656ee1 with an empty build folder:
 
@@ -130,7 +150,7 @@ netlists and the flat timing report are identical to those of the working
 build, and the hand-off files differ only in the GDS date stamps. The clean
 checkout had no copy of the locked limits beside it, so its `lock` check
 was not applicable. The same check passes in the working build. The commits
-after 7656ee1 change only the README, `doc/` and `runs/`, including
+from 7656ee1 to 1aff013 change only the README, `doc/` and `runs/`, including
 `runs/signoff.csv`, which `signoff run --record` renewed from the runs of
 the same layouts (`runs/runs.rst`, *Release 1.0*).
 
