@@ -107,7 +107,9 @@ bank-check-floorplan: bank-place
 
 # VIEWS
 # The abstract and one timing view a corner, each in its own session, from the
-# routed bank and its extracted parasitics. CI sets BANK_VIEW_STAGE to place,
+# routed bank and its extracted parasitics. The budget views of the slow and
+# fast corner are made from them for the top's flow (flow/scripts/budget_views.py);
+# sign-off and the hand-off read the real views. CI sets BANK_VIEW_STAGE to place,
 # which takes them from the placed bank with estimated parasitics.
 BANK_VIEWS = $(BANK_WORK)/views
 BANK_VIEW_STAGE ?= final
@@ -124,7 +126,7 @@ BANK_VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(BANK_VIEW_S
 
 .PHONY: bank-views bank-views-run
 BANK_VIEW_INPUTS = $(BANK_KEYS)/$(BANK_VIEW_STAGE).key flow/scripts/write_views.tcl \
-  constraints/mob_bank.func.sdc constraints/mob_bank.budgets.tcl
+  flow/scripts/budget_views.py constraints/mob_bank.func.sdc constraints/mob_bank.budgets.tcl
 
 bank-views:
 	$(MAKE) --no-print-directory bank-$(BANK_VIEW_STAGE)
@@ -135,8 +137,14 @@ bank-views:
 bank-views-run:
 	mkdir -p $(BANK_VIEWS)
 	$(BANK_VIEW_RUN) VIEW_LIBS='$(BANK_LIBS_SLOW)' VIEW_LIB=$(BANK_VIEWS)/mob_bank_slow.lib \
+	  VIEW_MEAN=$(BANK_VIEWS)/mob_bank_slow.mean \
 	  VIEW_LEF=$(BANK_VIEWS)/mob_bank.lef openroad -no_init -exit flow/scripts/write_views.tcl
 	$(BANK_VIEW_RUN) VIEW_LIBS='$(BANK_LIBS_FAST)' VIEW_LIB=$(BANK_VIEWS)/mob_bank_fast.lib \
+	  VIEW_MEAN=$(BANK_VIEWS)/mob_bank_fast.mean \
 	  openroad -no_init -exit flow/scripts/write_views.tcl
+	python3 flow/scripts/budget_views.py $(BANK_VIEWS)/mob_bank_slow.lib $(BANK_VIEWS)/mob_bank_slow.mean \
+	  constraints/mob_bank.budgets.tcl constraints/mob_bank.func.sdc $(BANK_VIEWS)/mob_bank_budget_slow.lib late
+	python3 flow/scripts/budget_views.py $(BANK_VIEWS)/mob_bank_fast.lib $(BANK_VIEWS)/mob_bank_fast.mean \
+	  constraints/mob_bank.budgets.tcl constraints/mob_bank.func.sdc $(BANK_VIEWS)/mob_bank_budget_fast.lib early
 	$(BANK_VIEW_RUN) VIEW_LIBS='$(BANK_LIBS_TYPICAL)' VIEW_LIB=$(BANK_VIEWS)/mob_bank_typical.lib \
 	  openroad -no_init -exit flow/scripts/write_views.tcl

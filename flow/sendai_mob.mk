@@ -10,11 +10,14 @@ TOP_OUTLINE = $(TOP_WORK)/outline.mk
 TOP_CORES = 10
 
 # BANK VIEWS
-# The bank flow's abstract and its Liberty view at each corner.
+# The bank flow's abstract and its budget views (flow/scripts/budget_views.py):
+# the top's flow is timed against the bank's port budgets, not against the
+# bank's real timing, so that the top's side meets its share of every bank
+# path. Sign-off, flat timing and the hand-off read the real views.
 TOP_BANK_VIEWS ?= build/mob_bank/views
 TOP_BANK_LEF ?= $(TOP_BANK_VIEWS)/mob_bank.lef
-TOP_BANK_SLOW_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_slow.lib
-TOP_BANK_FAST_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_fast.lib
+TOP_BANK_SLOW_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_budget_slow.lib
+TOP_BANK_FAST_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_budget_fast.lib
 TOP_BANK_GDS ?= build/mob_bank/results/asap7/mob_bank/base/6_final.gds
 
 # The platform overwrites DONT_USE_CELLS, so the whole list is given here.

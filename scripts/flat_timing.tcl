@@ -225,10 +225,76 @@ if {[llength $partial]} {
 }
 
 # CONSTRAINTS
+# The top's SDC counts its port budgets from the register nearest the mean
+# clock arrival (at_mean_arrival). In the top's sign-off the banks are macros,
+# so that mean is the top's own registers', which face the ports, and the
+# hand-off asks the chip to clock its registers at that mean
+# (doc/integration.rst, Insertion delay). Here the banks' registers are cells
+# too, and being clocked ahead and many they would move the mean about 60 ps
+# earlier at the slow corner, which is not the contract. The SDC is read from a
+# run-time copy in which at_mean_arrival is replaced by top_mean_arrival below,
+# which takes the top's registers only, midway between early and late rising
+# arrival as at_mean_arrival does. The bank budgets below count from each
+# bank's own mean.
+proc top_mean_arrival {clock_name} {
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  set pins {}
+  set middles {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match {g_bank\[*\].u_bank/*} $name]} {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$clocks ne [list $clock_name] || ![finite $late] || ![finite $early]} {
+      continue
+    }
+    lappend pins $pin
+    lappend middles [expr {($late + $early) / 2.0}]
+  }
+  if {![llength $pins]} {
+    fail "top_mean_arrival: no top register on clock $clock_name"
+    return [list -clock $clock_name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$middles] / double([llength $middles])}]
+  set best 0
+  foreach middle $middles index [lsearch -all $middles *] {
+    if {abs($middle - $mean) < abs([lindex $middles $best] - $mean)} {
+      set best $index
+    }
+  }
+  set ::top_reference($clock_name) [list [get_full_name [lindex $pins $best]] $mean [llength $pins]]
+  return [list -clock $clock_name -reference_pin [lindex $pins $best]]
+}
+
+set file [open $::env(FLAT_SDC)]
+set sdc_text [read $file]
+close $file
+set replaced [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+if {!$replaced} {
+  fail "[file tail $::env(FLAT_SDC)] calls no at_mean_arrival"
+}
+set sdc_copy [file join $out [file tail $::env(FLAT_SDC)]]
+set file [open $sdc_copy w]
+puts -nonewline $file $sdc_text
+close $file
+
 # at_mean_arrival measures the built tree only where the session says so,
 # and it must see the parasitics.
 set ::clock_tree_built 1
-quiet "read_sdc [file tail $::env(FLAT_SDC)]" {read_sdc $::env(FLAT_SDC)}
+quiet "read_sdc [file tail $::env(FLAT_SDC)]" {read_sdc $sdc_copy}
+foreach clock_name [lsort [array names ::top_reference]] {
+  lassign $::top_reference($clock_name) pin mean count
+  line "Top port budgets on $clock_name count from $pin, nearest the mean of $count top registers\
+    ([format %.1f $mean] ps); the SDC's at_mean_arrival was replaced by top_mean_arrival in the copy read."
+}
+if {[llength [array names ::top_reference]] != $replaced} {
+  fail "$replaced at_mean_arrival calls in the SDC, [llength [array names ::top_reference]] references found"
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     fail "clock [get_name $clock] is not propagated"
@@ -461,7 +527,7 @@ foreach owner [concat top $banks all] {
     fail "no clocked register in $owner"
   }
 }
-line "  The SDC's port budgets count from the register nearest the mean of all registers of the clock."
+line "  The top SDC's port budgets count from the register nearest the mean of the top's registers of the clock."
 dict for {owner count} $unclocked {
   line "  $owner: $count register clock pins miss a clock edge, so their registers are not timed."
   fail "$count register clock pins in $owner miss a clock edge"

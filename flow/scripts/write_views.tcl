@@ -25,6 +25,14 @@ if {$routed} {
 # VIEWS
 # The source latency belongs to the level above.
 set_clock_latency -source 0 [all_clocks]
+# The mean clock arrival at the registers from the clock pin, in ps, which
+# the budget views count the port budgets from (flow/scripts/budget_views.py).
+# Before the tree the clock is ideal and the mean is 0.
+if {[info exists ::env(VIEW_MEAN)]} {
+  set file [open $::env(VIEW_MEAN) w]
+  puts $file [format %.3f [mean_clock_arrival clk]]
+  close $file
+}
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
