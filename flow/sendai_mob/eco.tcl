@@ -197,12 +197,14 @@ utl::info FLW 978 "$repaired cells added or resized by the slew and load repair.
 
 # HOLD
 # Hold is repaired against the extracted wires, and setup keeps its own
-# margin. The 10 ps of hold margin covers the reference register of the port
-# budgets, which sign-off picks again on the extracted wires, up to 7.7 ps
-# later at the slow corner than the one fixed at the tree stage (run record
-# *Hold margin between the flow and sign-off*). Every cell that the repair
-# adds has its nets routed again.
-set hold_margin 10
+# margin. The hold margin covers the reference register of the port budgets,
+# which sign-off picks again on the extracted wires, up to 7.7 ps later at the
+# slow corner than the one fixed at the tree stage (run record *Hold margin
+# between the flow and sign-off*). With 10 ps, the 9014cbd top left the ECO
+# with every hold slack above 10 ps, and sign-off found +1.5 ps on the port
+# path ret_data[15] and flat timing -0.1 ps on it (shift, fast corner), so the
+# margin is 20 ps. Every cell that the repair adds has its nets routed again.
+set hold_margin 20
 set setup_margin 5
 report_worst_slack -min
 report_worst_slack -max
