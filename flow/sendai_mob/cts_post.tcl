@@ -114,9 +114,15 @@ proc bank_offset {insertion corner} {
   return [expr {$top_mean - $bank_mean}]
 }
 
+# A buffer moves the offset by its own delay, about 23 ps at the fast corner,
+# so the loop stops once the gap is within half of the step that the first
+# buffer made. A fixed 3 ps stop let a build of 6cbd8df add buffers to each
+# side in turn, 40 in all, and put about 600 ps of latency on both trees.
+set step 0.0
+set gap [expr {$::env(TOP_BANK_OFFSET) - [bank_offset $insertion fast]}]
+set first_gap $gap
 for {set count 0} {$count < 40} {incr count} {
-  set gap [expr {$::env(TOP_BANK_OFFSET) - [bank_offset $insertion fast]}]
-  if {abs($gap) < 3} {
+  if {abs($gap) < 3 || ($step > 0 && abs($gap) <= $step / 2.0)} {
     break
   }
   if {$gap > 0} {
@@ -131,9 +137,18 @@ for {set count 0} {$count < 40} {incr count} {
     -buffer_name clk_balance_$count -net_name clk_balance_net_$count \
     -location [list [expr {$x / $units}] [expr {$y / $units}]]
   estimate_parasitics -placement
+  set next [expr {$::env(TOP_BANK_OFFSET) - [bank_offset $insertion fast]}]
+  if {$step == 0} {
+    set step [expr {abs($next - $gap)}]
+  }
+  set gap $next
 }
-utl::info FLW 967 [format "%d buffers put the banks %.1f ps (fast) and %.1f ps (slow) before the top's mean." \
-  $count [bank_offset $insertion fast] [bank_offset $insertion slow]]
+if {abs($gap) > 15} {
+  utl::error FLW 968 [format "The banks stand %.1f ps from the offset of %s ps at the fast corner after %d buffers." \
+    $gap $::env(TOP_BANK_OFFSET) $count]
+}
+utl::info FLW 967 [format "%d buffers put the banks %.1f ps (fast) and %.1f ps (slow) before the top's mean, from %.1f ps (fast)." \
+  $count [bank_offset $insertion fast] [bank_offset $insertion slow] [expr {$::env(TOP_BANK_OFFSET) - $first_gap}]]
 
 # CLOCK BALANCE BETWEEN DOMAINS
 # In shift both clock ports carry the scan clock, and the paths between the
