@@ -3,6 +3,14 @@ load_design 6_eco_start.odb 6_eco_start.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# CELLS
+# load_design leaves every cell free. The flow's own list is set again, and
+# the two delay cells that hold repair may use after the tree: without it the
+# ECO of 6a3674a put 482 HB4xp67 of up to 234 ps on hold paths, and sign-off
+# then found setup -37.8 ps on scan_in[8] into bank 1 and 329 ps of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -73,12 +81,26 @@ foreach corner {slow fast} {
 
 # CLOCK SLEW
 # Hold buffers legalized among a buffer's registers can leave some of them
-# far from it, over the 60 ps clock slew limit of the typical corner. Their
-# buffer is swapped for the strongest of the tree, and where it already is,
-# a buffer of their own is placed among them. Slew is judged at the slow
-# corner, where it is larger than at the typical one, with 5 ps to spare.
+# far from it, over the 60 ps clock slew limit of the typical corner. Such a
+# register first moves to the nearest other leaf buffer of its tree where
+# that one is at most half as far, which keeps its latency near the tree's.
+# Otherwise its buffer is swapped for the strongest of the tree, and where it
+# already is, a buffer of their own is placed among them. In 6a3674a one
+# port register got a buffer of its own and came out 74 ps after the mean,
+# over sign-off's port skew limit of 5% of the period. Slew is judged at the
+# slow corner, where it is larger than at the typical one, with 5 ps to spare.
 set slew_limit 55
 set strongest BUFx12_ASAP7_75t_L
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+proc leaf_distance {leaf x y} {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  expr {abs($leaf_x - $x) + abs($leaf_y - $y)}
+}
 for {set round 1} {$round <= 2} {incr round} {
   set over [dict create]
   foreach pin [sta::all_registers -clock_pins] {
@@ -91,6 +113,48 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   if {![dict size $over]} {
     break
+  }
+  set moved [dict create]
+  dict for {driver pins} $over {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+      continue
+    }
+    set stay {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      set own [leaf_distance $inst $x $y]
+      set best ""
+      set distance inf
+      foreach leaf [dict get $leaves $tree] {
+        set d [leaf_distance $leaf $x $y]
+        if {$leaf ne $inst && $d < $distance} {
+          set best $leaf
+          set distance $d
+        }
+      }
+      if {$best ne "" && $distance <= $own / 2.0} {
+        set old_net [$iterm getNet]
+        set new_net [[$best findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        lappend touched $old_net $new_net
+        utl::info FLW 979 [format "%s moved from %s to %s, %.1f um from it instead of %.1f um." \
+          [[$iterm getInst] getName] [$inst getName] [$best getName] \
+          [expr {$distance / double($units)}] [expr {$own / double($units)}]]
+      } else {
+        lappend stay $pin
+      }
+    }
+    dict set moved $driver $stay
+  }
+  dict for {driver pins} $moved {
+    if {[llength $pins]} {
+      dict set over $driver $pins
+    } else {
+      dict unset over $driver
+    }
   }
   dict for {driver pins} $over {
     set inst [sta::sta_to_db_inst [$driver instance]]
