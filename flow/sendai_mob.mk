@@ -115,7 +115,8 @@ top-final: top-route bank-final
 # sign-off run, written as the flow variant eco, whose report and GDS stages
 # then run as usual. Sign-off reads the variant's results.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sendai_mob/eco
-TOP_ECO_INPUTS = $(TOP_KEYS)/final.key flow/sendai_mob/eco.tcl flow/sendai_mob/eco_extract.tcl
+TOP_ECO_INPUTS = $(TOP_KEYS)/final.key flow/sendai_mob/eco.tcl flow/sendai_mob/eco_extract.tcl \
+  constraints/sendai_mob.flow.sdc constraints/sendai_mob.func.sdc
 .PHONY: top-eco top-eco-run
 
 top-eco: top-final
@@ -126,7 +127,8 @@ top-eco: top-final
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	echo "# The ECO reads the flow's SDC after the extracted wires (flow/sendai_mob/eco.tcl)." \
+	  > $(TOP_ECO_RESULTS)/6_eco_start.sdc
 	EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_eco_start.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_eco_start.spef \
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_init -threads $(TOP_CORES) -exit flow/sendai_mob/eco_extract.tcl

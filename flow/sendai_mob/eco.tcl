@@ -79,6 +79,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }
 
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks (at_mean_arrival). The flow's written SDC keeps the one
+# picked at the tree stage on estimated wires, and sign-off picks it again on
+# the extracted wires: up to 7.7 ps later at the slow corner (run record
+# *Hold margin between the flow and sign-off*), so that the 9014cbd top left
+# the ECO with every hold slack above 10 ps and sign-off found +1.5 ps on
+# ret_data[15]. The ECO therefore starts from an SDC without constraints and
+# reads the flow's SDC here, on the extracted wires, as sign-off does.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
 # CLOCK SLEW
 # Hold buffers legalized among a buffer's registers can leave some of them
 # far from it, over the 60 ps clock slew limit of the typical corner. Such a
@@ -261,14 +274,13 @@ utl::info FLW 978 "$repaired cells added or resized by the slew and load repair.
 
 # HOLD
 # Hold is repaired against the extracted wires, and setup keeps its own
-# margin. The hold margin covers the reference register of the port budgets,
-# which sign-off picks again on the extracted wires, up to 7.7 ps later at the
-# slow corner than the one fixed at the tree stage (run record *Hold margin
-# between the flow and sign-off*). With 10 ps, the 9014cbd top left the ECO
-# with every hold slack above 10 ps, and sign-off found +1.5 ps on the port
-# path ret_data[15] and flat timing -0.1 ps on it (shift, fast corner), so the
-# margin is 20 ps. Every cell that the repair adds has its nets routed again.
-set hold_margin 20
+# margin of 10 ps, now that the port budgets count from the register that
+# sign-off picks (section *Constraints* above). A margin of 20 ps on the
+# tree stage's reference added 489 cells on the 6a3674a top, some far from
+# their loads, and sign-off then found setup -44.3 ps on ret_data[7] behind
+# an HB2xp67 driving 13 fF. Every cell that the repair adds has its nets
+# routed again.
+set hold_margin 10
 set setup_margin 5
 report_worst_slack -min
 report_worst_slack -max
