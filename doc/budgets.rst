@@ -162,7 +162,7 @@ The budgets are shown by flat timing across both levels, in which the top's
 routed netlist is linked with the routed bank netlist in all eight instances,
 each with its own SPEF path. The figures below come from ``make flat-timing``
 on the sign-off layouts of the 1.1 build, the bank of 80ce474 and the top
-after the ECO of 9014cbd. A slack marked (est) rests on a path through the
+after the ECO of 5e025ab. A slack marked (est) rests on a path through the
 SRAM's typical-only timing model and is an estimate. Into a bank is any path
 through one of its input pins, out of a bank any path through one of its
 output pins, and inside a bank any path that starts and ends on its own
@@ -175,25 +175,29 @@ columns from west to east.
 bank into, setup out of, setup inside, setup into, hold out of, hold inside, hold
                                              (FF)       (FF)         (FF)
 ==== =========== ============= ============= ========== ============ ============
-0    +242.0      +222.3        +15.5         +32.9      +57.2        +11.8 (est)
-1    +180.9      +238.1        +15.5         +41.5      +27.5        +12.1 (est)
-2    +227.4      +234.7        +15.5         +41.5      +56.4        +11.8 (est)
-3    +121.8      +195.1        +15.5         +36.4      +58.4        +11.9 (est)
-4    +239.6      +245.3        +15.5         +27.4      +56.0        +11.9 (est)
-5    +262.4      +231.3        +15.5         +16.0      +20.1        +11.6 (est)
-6    +216.7      +260.9        +15.5         +29.8      +45.6        +11.8 (est)
-7    +117.2      +191.4        +15.5         +30.7      +76.5        +11.9 (est)
+0    +197.8      +256.4        +15.5         +53.7      +66.0        +11.9 (est)
+1    +168.6      +254.1        +15.5         +48.1      +52.5        +12.2 (est)
+2    +165.4      +285.4        +15.5         +68.3      +49.5        +11.8 (est)
+3    +211.6      +214.5        +15.5         +62.2      +31.9        +11.9 (est)
+4    +146.9      +251.1        +15.5         +53.5      +63.8        +11.9 (est)
+5    +138.0      +259.0        +15.5         +51.6      +51.8        +11.5 (est)
+6    +205.5      +279.2        +15.5         +50.5      +44.1        +11.8 (est)
+7    +213.0      +205.9        +15.5         +59.3      +44.3        +11.9 (est)
 ==== =========== ============= ============= ========== ============ ============
 
-In ``shift`` every setup slack is above +5,627 ps, and the hold slacks are
-within 1 ps of those above. Every path into, out of and inside every bank
+In ``shift`` every setup slack is above +5,579 ps, and the hold slacks are
+within 3 ps of those above. Every path into, out of and inside every bank
 meets setup and hold in both modes at both corners, and each bank keeps more
-than 5 ps of its own setup and hold inside it (+15.5 ps and +11.6 ps).
+than 5 ps of its own setup and hold inside it (+15.5 ps and +11.5 ps). The
+whole design's worst slacks are +2.9 ps of setup (SS, ``flush_count[4]`` to
+``u_flush.range_end[8]_reg``, a path of the top alone) and +8.3 ps of hold
+(FF, a scan path of the top).
 
-The banks' registers sit 57 to 76 ps before the top's mean at the slow corner
-and 25 to 40 ps before it at the fast one, against the flow's estimate of 51
-and 23 ps. Bank 5, whose pin is reached over the keep-out, is the latest of
-the eight at both corners.
+The banks' registers sit 35 to 63 ps before the top's mean at the slow
+corner, the east columns (banks 2, 3, 6 and 7) about 20 ps further ahead than
+the west ones. The tree stage put them 19.0 ps ahead at the fast corner and
+39.7 ps at the slow one, on the mean of the bank's clock tree paths as its
+insertion delay.
 
 The top's side against its budget
 ---------------------------------
@@ -204,49 +208,90 @@ from that bank's mean register clock arrival, and holds the latest arrival
 (inputs) or the earliest required time (outputs) to the setup share, and the
 earliest arrival or latest hold requirement to the 20 ps hold figure. The
 whole net that crosses the port is charged to the top. The worst port of each
-group over the eight banks, margin in ps, positive inside the budget:
+group over the eight banks, margin in ps, positive inside the budget, with
+the bank in brackets:
 
 ============ ========= ===== ============ ============ ============ ============
 group        direction check func slow    func fast    shift slow   shift fast
 ============ ========= ===== ============ ============ ============ ============
-records      input     setup -16.7 (7)    +288.0       +5,761.3     +6,066.0
-records      input     hold  +93.0        +30.9        +93.0        +30.9
-replies      output    setup +114.9       +418.6       +5,764.9     +6,068.6
-replies      output    hold  +14.9        +8.4         +14.9        +8.4
-invalidation input     setup +114.9       +361.9       +5,892.9     +6,139.9
-invalidation input     hold  +103.1       +36.4        +103.1       +36.4
-marks        output    setup +72.6        +370.6       +5,752.6     +6,050.6
-marks        output    hold  +27.4        +22.2        +27.4        +22.2
-releases     input     setup +37.1        +373.7       +5,687.1     +6,023.7
-releases     input     hold  +110.6       +44.3        +110.6       +44.3
-reset        input     setup +165.5       +391.0       held         held
-reset        input     hold  +204.7       +93.3        held         held
-scan_in      input     setup +135.6       +207.6       +2,293.3     +2,363.4
-scan_in      input     hold  +11.4        -7.9 (5)     +10.5        -8.9 (5)
-scan_out     output    setup +49.7        +73.7        +2,380.0     +2,406.0
-scan_out     output    hold  +82.3        +58.8        +83.3        +59.8
+records      input     setup +84.4 (3)    +327.3 (3)   +5,862.4     +6,105.3
+records      input     hold  +78.8 (1)    +22.9 (1)    +78.8        +22.9
+replies      output    setup +131.6 (7)   +423.4 (7)   +5,781.6     +6,073.4
+replies      output    hold  +64.3 (1)    +47.2 (1)    +64.3        +47.2
+invalidation input     setup +150.8 (4)   +365.0 (4)   +5,928.8     +6,143.0
+invalidation input     hold  +100.3 (6)   +41.7 (6)    +100.3       +41.7
+marks        output    setup +124.2 (3)   +426.3 (7)   +5,804.2     +6,106.3
+marks        output    hold  +68.0 (5)    +38.0 (1)    +68.0        +38.0
+releases     input     setup +248.1 (7)   +483.3 (7)   +5,898.1     +6,133.3
+releases     input     hold  +87.4 (5)    +27.0 (5)    +87.4        +27.0
+reset        input     setup +237.2 (3)   +439.4 (3)   held         held
+reset        input     hold  +117.5 (1)   +52.2 (1)    held         held
+scan_in      input     setup +93.1 (5)    +202.7 (0)   +2,245.5     +2,354.8
+scan_in      input     hold  +58.3 (1)    +18.5 (1)    +62.1        +20.7
+scan_out     output    setup +73.1 (1)    +69.8 (1)    +2,408.8     +2,405.8
+scan_out     output    hold  +34.5 (3)    +31.6 (3)    +30.8        +29.4
 ============ ========= ===== ============ ============ ============ ============
 
 The test controls are held by case analysis in every session and take no
-budget there. Two groups miss, and the run fails:
+budget there. Every group keeps its budget in all eight banks, both modes and
+both corners, and the run passes.
 
-* ``rec_index[22]`` reaches banks 7 and 3 16.7 ps and 14.5 ps after the end
-  of its 722 ps at the slow corner. The banks stand up to 76 ps ahead of the
-  top there, 25 ps more than the flow estimated, and the records are the one
-  input group that kept the 722 ps share.
-* ``scan_in`` of banks 4 and 5 changes up to 3.2 ps and 8.9 ps too early at
-  the fast corner. The top's chain inputs reach those banks over short wires from
-  the port buffers.
+Budget views in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every path meets end to end, because the bank uses less than its share. The
-top's sign-off does not see these, since the top is built against the bank's
-real views and not against the budgets. Putting the budgets into the top's
-flow as timing views of their own is the fix that we have not made.
+In the build of 9014cbd the top's side missed two groups. ``rec_index[22]``
+reached banks 7 and 3 16.7 ps and 14.5 ps after the end of its 722 ps at the
+slow corner, and ``scan_in`` of banks 4 and 5 changed up to 8.9 ps too early
+at the fast corner. The paths met end to end, because the top was built
+against the bank's real timing views, which use little of the bank's share,
+so nothing in the top's flow held the top to its own.
 
-The same run counts the top's own port budgets from the mean of all
-registers, banks included, because the banks are not macros there. With the
-banks clocked ahead, that reference stands about 60 ps before the top's mean
-at the slow corner, and the top's input ports miss hold by up to 48.6 ps
-(``ret_data[15]``). The top's sign-off, which counts from the top's
-registers, finds +1.5 ps on the same endpoint. These stand in
-``signoff/pending``.
+The top's flow now reads budget views of the bank
+(``flow/scripts/budget_views.py``, made by ``make bank-views`` from the real
+view of the slow and the fast corner). Each arc is what the budget table
+leaves the bank, counted from the bank's mean register clock arrival ``M`` at
+its clock pin, which the view session measures: with ``P`` the period, ``U``
+and ``Uh`` the setup and hold uncertainty, ``S`` the group's share and ``H``
+its hold figure,
+
+* an input's setup constraint is ``P - U - M - S`` and its hold constraint
+  ``M + H - Uh``, so that the top's own check at the pin, which adds ``U``
+  and ``Uh`` again, asks for an arrival between ``M + H`` and ``M + S``;
+* an output's clock to output is ``M + P - U - S`` in the slow view and
+  ``M + H`` in the fast one, at the 4 fF of the budgets, shaped by load as
+  the real arc is.
+
+OpenSTA takes one clock-to-output arc of a pin for both the latest and the
+earliest arrival (a second arc from the clock was not taken for hold in a
+trial on the 9014cbd top), so each view carries the bound of the check that
+binds at its corner. The top's flow therefore sees output hold at the slow
+corner and output setup at the fast corner more kindly than the budget, and
+the flat check above judges both. The flow's capture clock at a bank pin is
+early-derated for setup and late-derated for hold, where the flat check
+counts from the mean of early and late, so the flow asks about 10 ps more of
+the top than the budget does. On the 9014cbd top, the budget view showed
+``rec_index[22]`` into bank 7 at -35.0 ps where the real view showed
++228.3 ps of setup. Sign-off, flat timing and the hand-off read the real
+views.
+
+The top's own port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's SDC counts its port budgets from the register nearest the mean
+clock arrival (``at_mean_arrival``). In the top's sign-off the banks are
+macros, and the mean is that of the top's registers, which face the ports;
+the hand-off asks the chip to clock its own registers at that mean
+(``doc/integration.rst``, *Insertion delay*). In the flat session the banks'
+registers are cells too, and, being many and clocked ahead, they moved the
+mean about 45 to 60 ps earlier at the slow corner. The flat run of 9014cbd
+counted from that mean and found the top's input ports up to 48.6 ps short
+of hold, and the ``scan_in`` misses above came from the same shift. The flat
+script now reads the SDC from a run-time copy in which ``at_mean_arrival`` is
+replaced by its own ``top_mean_arrival``, which takes the top's registers
+only, midway between their early and late rising arrival as sign-off does,
+and it names the register that it picked in its report. On the 9014cbd
+layouts this alone turned the ``scan_in`` hold margins positive (+20.2 ps
+and more into every bank at the fast corner in ``shift``), left the records
+miss as it was, and gave the top's input ports -0.1 ps of hold on
+``ret_data[15]`` at the fast corner in ``shift``, against +1.5 ps at the
+top's sign-off.
