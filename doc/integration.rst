@@ -10,10 +10,10 @@ clock, reset, test and supply it. Ports and their behaviour are specified in
 budgets*.
 
 Unless a figure names another run, layout figures are those of the routed top
-after the ECO (7656ee1, ``make top-eco``, then ``signoff run
-signoff/sendai_mob.toml`` on the ECO layout) with the bank of ccb37dd
+after the ECO of release 1.1 (5e025ab, ``make top-eco``, then ``signoff run
+signoff/sendai_mob.toml`` on the ECO layout) with the bank of 80ce474
 (``signoff run signoff/mob_bank.toml``), and flat figures come from
-``make flat-timing`` at 7656ee1 on the same two layouts. Both levels are
+``make flat-timing`` at 5e025ab on the same two layouts. Both levels are
 signed off on these layouts. Slack and power figures rest on the
 SRAM's typical-only timing and power model, so they are estimates.
 
@@ -299,14 +299,14 @@ out as 0.5% in the bank and 2.0% at the top, 3.5 mV and 14 mV at 0.70 V.
 ============== ======= ================== ============================
 level          share   drop               run
 ============== ======= ================== ============================
-``mob_bank``   0.5%    0.27% (1.89 mV)    ccb37dd, sign-off run
-``sendai_mob`` 2.0%    1.25% (8.75 mV)    7656ee1, sign-off run
-both           2.5%    1.52%
+``mob_bank``   0.5%    0.27% (1.89 mV)    80ce474, sign-off run
+``sendai_mob`` 2.0%    1.41% (9.87 mV)    5e025ab, sign-off run
+both           2.5%    1.68%
 ============== ======= ================== ============================
 
 At the workload of the testbench, at the typical corner, the macro draws
-143.1 mW, of which 134.0 mW is in the eight banks (7656ee1). A bank alone
-draws 16.75 mW, of which 9.92 mW is in its three SRAMs (ccb37dd). Both
+142.5 mW, of which 133.7 mW is in the eight banks (5e025ab). A bank alone
+draws 16.72 mW, of which 9.92 mW is in its three SRAMs (80ce474). Both
 figures are estimates, since the SRAM power is the 3 mW basis added to its
 typical-only Liberty.
 
@@ -315,8 +315,8 @@ Views
 
 ``make handoff`` writes every view from the final databases into
 ``build/handoff/``, with a manifest of sizes and SHA-256 sums, and reads each
-back once in the tool that a user would load it into. At 7656ee1 all 15
-read-backs pass: a timing session for each level, mode and corner, the GDS of
+back once in the tool that a user would load it into. At 7656ee1 and at
+9014cbd all 15 read-backs pass: a timing session for each level, mode and corner, the GDS of
 both levels and the bank's LEF.
 
 ========= ================================== =======================================
@@ -397,33 +397,32 @@ What is open
 ------------
 
 Both levels are signed off on the layouts of these notes: ``signoff run``
-gives ``SIGNOFF PASS`` for the bank of ccb37dd and for the top's ECO layout
-of 7656ee1, and nothing is pending at either level. The main figures of the
+gives ``SIGNOFF PASS`` for the bank of 80ce474 and for the top's ECO layout
+of 5e025ab, and nothing is pending at either level. The main figures of the
 two runs:
 
 ============================== ====================== ========================
-figure                         ``mob_bank`` (ccb37dd) ``sendai_mob`` (7656ee1)
+figure                         ``mob_bank`` (80ce474) ``sendai_mob`` (5e025ab)
 ============================== ====================== ========================
-worst setup, ``func``          +8.5 ps (SS)           +23.2 ps (SS)
-worst hold                     +12.2 ps (FF)          +1.0 ps (FF)
-clock slew at TT               37.4 ps                47.2 ps
-static IR drop                 0.27% (1.89 mV)        1.25% (8.75 mV)
-power at TT                    16.75 mW               143.1 mW
-placed cells                   20,060                 16,088
+worst setup, ``func``          +8.6 ps (SS)           +2.9 ps (SS)
+worst hold                     +10.6 ps (FF)          +8.3 ps (FF)
+clock slew at TT               42.1 ps                38.6 ps
+static IR drop                 0.27% (1.89 mV)        1.41% (9.87 mV)
+power at TT                    16.72 mW               142.5 mW
+placed cells                   20,010                 14,083
 DRC markers, stock rules aside 0 in 36 of 63 windows  0 in 160 of 800 windows
 ============================== ====================== ========================
 
 The following points remain for the chip team:
 
-* The top's worst hold is +1.0 ps at the fast corner, from
-  ``u_retire_check.data_c1[4]_reg`` to ``u_replay.data_q[4]_reg``, whose clock
-  the ECO moved to a leaf buffer of its own. The flat run gives +1.1 ps on the
-  same path. It is the thinnest margin of the macro.
-* The top's side of the bank reply path, of the spine broadcast into the
-  banks at the fast corner and of the chain inputs in ``func`` exceeds the
-  bank port budgets, by up to 108 ps, 35.5 ps and 42 ps in the flat run, as
-  shown in *SENDAI-MOB bank port budgets*. The macro's timing is unaffected,
-  but a bank that spends its whole share would not close.
+* The top's worst setup is +2.9 ps at the slow corner, from the input port
+  ``flush_count[4]`` to ``u_flush.range_end[8]_reg``, against the 610 ps
+  input budget of the south edge. The flat run gives the same +2.9 ps. It is
+  the thinnest margin of the macro.
+* Every bank port group keeps its budget on the top's side in all eight
+  placed banks (*SENDAI-MOB bank port budgets*), so a bank that spends its
+  whole share still closes in context. The top was built against budget
+  views of the bank, which are a flow view and not part of the hand-off.
 * The DRC deck ran on a sample of windows at each level (above), so the rest
   of each die is not checked. In the bank's run the SRAM is taken as its LEF
   pins.

@@ -43,14 +43,22 @@ top, 1.1, ECO step-down  9c336cd routed, ECO  +30.0    0        -9.3      0     
 bank, 1.1 build          80ce474 routed       +8.6     0        +10.6     0        0       sign-off PASS (9014cbd run)
 top, 1.1 build           9014cbd routed, ECO  +26.3    0        +1.5      0        0       1,766 um2 cells; IR 1.41%; PASS
 flat timing, 1.1 build   9014cbd flat         +15.5    0        -48.6     --       --      fails: two budget groups, port hold
+flat, top's reference    6cbd8df flat         +15.5    0        -0.1      --       --      9014cbd layouts; records still over
+top, budget views        6cbd8df tree         -80.8    --       -7.4      not run  not run stopped: offset loop, 40 buffers
+top, offset loop fixed   6a3674a tree         -24.3    --       +15.1     not run  not run 893 hold cells (flow figures)
+top, ECO margin 20 ps    8f08357 routed, ECO  -37.8    --       --        0        not run 482 HB4xp67; slew, port skew; FAIL
+top, ECO cell list       978f7e4 routed, ECO  -44.3    --       --        0        not run 489 hold cells; slew 326 ps; FAIL
+top, ECO reads the SDC   5e025ab routed, ECO  +2.9     0        +8.3      0        0       1,771 um2 cells; IR 1.41%; PASS
+flat timing, budgets     5e025ab flat         +2.9     0        +8.3      --       --      passes, the top's side included
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
 the bank's port budget. It was kept only in a scratch folder and decided the
 soft blockages over the bank rows (``sendai_mob_place_spine.rst``).
 
-CI: ``.ci/run`` on a clean clone of 9014cbd, with an empty HOME and
-``CI=true``, passed in 1,105 s beside a layout build (bf7fe9b: 925 s). Every check that
+CI: ``.ci/run`` on a clean clone of c9b23bb, with an empty HOME and
+``CI=true``, passed in 1,157 s beside a layout build (6a3674a: 1,114 s;
+9014cbd: 1,105 s; bf7fe9b: 925 s). Every check that
 ``make ci`` ran before still runs.
 
 Records
@@ -79,7 +87,7 @@ Records
 * ``sendai_mob_hold_margin.rst``: the flow's hold against sign-off's,
   endpoint by endpoint, and the 15 ps margin.
 * ``sendai_mob_release_1_1.rst``: the builds of release 1.1, bank trunk,
-  chains by leaf and split budgets.
+  chains by leaf, split budgets and the top built against budget views.
 
 Release 1.0
 -----------

@@ -49,6 +49,36 @@ Builds
   against the figures of release 1.0 in ``runs/signoff.csv``, which the
   ``--record`` runs renewed.
 
+Flat timing of 9014cbd failed on the top's side of the budgets. The later
+builds rebuilt the top against the bank's budget views in the same build
+folder, with the bank of 80ce474 unchanged (section *Budget views* below):
+
+* 6cbd8df: the top's flow reads the budget views. The bank offset loop of
+  the tree stage added buffers to the top's side and the banks' side in
+  turn, 40 in all, since its 3 ps stop cannot be met with steps of about
+  23 ps: the top's mean latency came out at 934 ps at the slow corner and
+  setup at -409 ps. The build was stopped after the tree stage. The loop now
+  stops within half of its first step and fails the stage if the gap stays
+  above 15 ps (6a3674a).
+* 6a3674a, with the ECO's hold margin raised to 20 ps (8f08357): the tree
+  stage took 893 hold cells. The ECO set no cell list of its own, so its
+  482 hold cells were all HB4xp67 of up to 234 ps, and the top's sign-off
+  failed on setup (-37.8 ps, ``scan_in[8]`` into bank 1), slew (333 ps) and
+  port skew (``u_intake.index_q[18]_reg`` 74 ps after the mean, on a clock
+  buffer of its own that the ECO's clock slew round had given it, 92 um from
+  its leaf buffer). The ECO now sets the flow's cell list with HB1xp67 and
+  HB2xp67 free, and moves such a register to the nearest other leaf buffer
+  of its tree (978f7e4).
+* 978f7e4: the register moved to a leaf 3.5 um away and port skew passed.
+  Hold repair to 20 ps on the tree stage's port reference added 489 cells,
+  and sign-off failed on setup (-44.3 ps on ``ret_data[7]``, behind an
+  HB2xp67 driving 13 fF) and slew (326 ps). The ECO now reads the flow's SDC
+  on the extracted wires, so that the port budgets count from the register
+  that sign-off picks, and keeps 10 ps of hold margin (5e025ab).
+* 5e025ab: the ECO added 13 hold cells. The top gives ``SIGNOFF PASS``
+  (``signoff run --record``), flat timing passes, and the scan shift, reset,
+  floorplan and target checks pass on the same build.
+
 The bank of 80ce474 is unchanged in the later builds.
 
 =========================== ====================== ======================
@@ -63,22 +93,37 @@ placed cells                20,060                 20,010
 power at the workload, TT   16.75 mW               16.72 mW
 =========================== ====================== ======================
 
-=========================== ====================== ======================
-top figure                  7656ee1 (release 1.0)  9014cbd
-=========================== ====================== ======================
-sign-off                    PASS                   PASS
-setup, worst (SS)           +23.2 ps               +26.3 ps
-hold, worst (FF)            +1.0 ps                +1.5 ps (``ret_data[15]``)
-clock slew at TT            47.2 ps                35.2 ps
-IR drop                     1.25%                  1.41%
-placed cells                16,088                 14,104
-cell area                   1,897 um2              1,766 um2
-power at the workload, TT   143.1 mW               142.5 mW
-ECO                         1 hold buffer, 2 clock 12 hold cells, 9 slew
-                            buffers                and load cells, 2 delay
-                                                   cells stepped down,
-                                                   1 clock buffer
-=========================== ====================== ======================
+=========================== =================== =================== ===================
+top figure                  7656ee1 (1.0)       9014cbd             5e025ab
+=========================== =================== =================== ===================
+sign-off                    PASS                PASS                PASS
+setup, worst (SS)           +23.2 ps            +26.3 ps            +2.9 ps
+                                                                    (``flush_count[4]``
+                                                                    to
+                                                                    ``u_flush.range_end[8]``)
+hold, worst (FF)            +1.0 ps             +1.5 ps             +8.3 ps (a scan
+                                                (``ret_data[15]``)  path of the top)
+clock slew at TT            47.2 ps             35.2 ps             38.6 ps
+IR drop                     1.25%               1.41%               1.41%
+placed cells                16,088              14,104              14,083
+cell area                   1,897 um2           1,766 um2           1,771 um2
+power at the workload, TT   143.1 mW            142.5 mW            142.5 mW
+ECO                         1 hold buffer,      12 hold cells, 9    13 hold cells, 3
+                            2 clock buffers     slew and load       slew and load
+                                                cells, 2 delay      cells, 1 delay
+                                                cells stepped down, cell stepped down,
+                                                1 clock buffer      1 register to
+                                                                    another leaf
+flat timing                 passes end to end,  fails on the top's  passes, the top's
+                            the top's side not  side (two groups,   side included
+                            judged              top input ports)
+=========================== =================== =================== ===================
+
+The top's worst setup of 5e025ab, +2.9 ps, is 23.4 ps thinner than in
+9014cbd. It is a path of the top alone, from an input port of the south edge
+(610 ps of input delay) to the flush unit, and flat timing gives the same
++2.9 ps on it. Why this path lost slack between the two builds was not
+traced. The worst hold, +8.3 ps, is a scan path of the top.
 
 Top's tree stage
 ----------------
@@ -88,23 +133,28 @@ The report now models the clock wire on M5, as the tree stage does, so its
 arrivals of 1.1 read about 40 ps lower at the slow corner than the same tree
 would have read before. The buffer counts do not depend on it.
 
-=============================== =============== ===============
-figure                          7656ee1 (1.0)   80ce474 (1.1)
-=============================== =============== ===============
-hold cells at the tree stage    3,152           966
-of which input port             1,496           789
-of which scan path in the top   1,247           67
-of which top register to top    295             76
-of which clk to pclk            50              32
-of which scan input port        32              1
-of which top register to bank   27              0
-of which pclk to clk            5               1
-top register mean, SS / FF      510 / 320 ps    439 / 261 ps
-bank clock pins, SS             316 to 374 ps   201 to 207 ps
-bank clock pins, FF             211 to 260 ps   129 to 134 ps
-banks before the top's mean     -36 to +9 ps    +23 ps (FF),
-(flow's estimate)                               +51 ps (SS)
-=============================== =============== ===============
+=============================== =============== =============== ===============
+figure                          7656ee1 (1.0)   80ce474         6a3674a, budget
+                                                                views
+=============================== =============== =============== ===============
+hold cells at the tree stage    3,152           966             893
+of which input port             1,496           789             779
+of which scan path in the top   1,247           67              74
+of which top register to top    295             76              8
+of which clk to pclk            50              32              24
+of which scan input port        32              1               2
+of which top register to bank   27              0               0
+of which bank output to top     0               0               2
+of which pclk to clk            5               1               4
+top register mean, SS / FF      510 / 320 ps    439 / 261 ps    425 / 256 ps
+bank clock pins, SS             316 to 374 ps   201 to 207 ps   198 to 205 ps
+bank clock pins, FF             211 to 260 ps   129 to 134 ps   128 to 134 ps
+banks before the top's mean     -36 to +9 ps    +23 ps (FF),    +19.0 ps (FF),
+(flow's estimate)                               +51 ps (SS)     +39.7 ps (SS)
+=============================== =============== =============== ===============
+
+The 80ce474 column is the tree stage of the 9014cbd build, and the 6a3674a
+column that of the 5e025ab build, whose later commits changed only the ECO.
 
 The target of at most 1,200 hold cells at the tree stage is met. The input
 ports keep most of what is left: their budget has a minimum delay of 0
@@ -130,13 +180,33 @@ top's mean. The top's input ports then miss hold by up to 48.6 ps
 (``ret_data[15]``, slow corner in ``shift``), while the top's sign-off, which
 counts from the top's registers, has +1.5 ps there.
 
+Budget views
+------------
+
+The top's flow now times the banks through budget views
+(``flow/scripts/budget_views.py``, ``doc/budgets.rst``, *Budget views in the
+top's flow*), and the flat check counts the top's own port budgets from the
+top's registers, as the top's sign-off does (*The top's own port budgets*
+there). The second change alone, run on the 9014cbd layouts
+(``make -f flow/flat_timing.mk flat-timing`` with the new script), turned the
+``scan_in`` hold margins positive (+20.2 ps and more) and left
+``rec_index[22]`` 16.7 ps and 14.5 ps over in banks 7 and 3, with the top's
+input ports at -0.1 ps of hold on ``ret_data[15]`` (fast corner, ``shift``).
+
+``make flat-timing`` on the sign-off layouts of 5e025ab passes in both modes
+at both corners. Every group keeps its budget in all eight banks, the
+records by +84.4 ps at the slow corner, each bank keeps +15.5 ps of setup
+and +11.5 ps of hold inside it, and the whole design's worst slacks are
++2.9 ps of setup and +8.3 ps of hold, both on paths of the top alone. The
+banks stand 35 to 63 ps ahead of the top at the slow corner and 14 to 36 ps
+at the fast one; the east columns (banks 2, 3, 6 and 7) are about 20 ps
+further ahead than the west ones.
+
 Not done
 --------
 
-* The top is built against the bank's real views, so nothing in its flow
-  holds it to the budgets. Timing views of the budgets for the top's flow
-  are the next step for the two missed groups.
-* The reference of the top's port budgets in flat timing is not settled.
-* ``signoff run --release`` has not been run on any 1.1 build, and 1.1 is not
-  tagged. ``make handoff`` on the 9014cbd build read all 15 views back in
-  89 s.
+* The release run of 1.1 (clean checkout, ``make signoff``, ``make
+  handoff``, ``signoff run --release``) is recorded in ``runs/runs.rst`` and
+  the README once it has run.
+* The east-west difference of the banks' offset was not traced.
+* The bank's side table in ``doc/budgets.rst`` is that of the ccb37dd bank.

@@ -33,30 +33,30 @@ layouts. Release 1.0's figures are under Release.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +26.3 ps, hold +1.5 ps (FF) | bank 80ce474, top 9014cbd (`make signoff`, `make top-eco`) |
-| scan shift at 100 MHz | no miss | bank: setup +3,259 ps, hold +10.6 ps; top: setup +5,318 ps, hold +1.5 ps | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | **fails**: every bank boundary meets end to end (inside a bank setup +15.5 ps, hold +11.6 ps), but the top's side misses two budgets by 16.7 ps and 8.9 ps, and the top's input ports miss hold by up to 48.6 ps against the mean of all registers (`signoff/pending`) | 9014cbd `make flat-timing` |
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +2.9 ps, hold +8.3 ps (FF) | bank 80ce474, top 5e025ab (`signoff run --record`) |
+| scan shift at 100 MHz | no miss | bank: setup +3,259 ps, hold +10.6 ps; top: setup +5,272 ps, hold +8.3 ps | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners: every bank boundary meets, every port group of every bank keeps its budget on the top's side (least: scan_in hold +18.5 ps, records setup +84.4 ps), each bank keeps +15.5 ps setup and +11.5 ps hold inside | 5e025ab `make flat-timing` |
 | record throughput | 3,000 per kcycle | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | as above |
 | retirement throughput | 4,000 per kcycle | 4,000 | as above |
 | record to reply | at most 5 cycles | 4 cycles, checked on every record | all bench runs |
 | invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
 | size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604), `WAYS` = 3, 24 SRAMs | 0a847d6 `make bank-synth top-synth` |
-| size, all levels routed | reported beside it | 174,184 (8 x 20,010 + 14,104), with tree, hold and repair buffers | 80ce474 and 9014cbd sign-off runs |
+| size, all levels routed | reported beside it | 174,163 (8 x 20,010 + 14,083), with tree, hold and repair buffers | 80ce474 and 5e025ab sign-off runs |
 | die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um at 53.7% | RTL freeze at 0a847d6, `doc/plan.rst`; `goals` of both sign-off runs |
-| channels between banks | at most 12 um | 10 um | `make check-final` at 9014cbd |
-| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 9014cbd |
-| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | `make check-targets` at 9014cbd |
+| channels between banks | at most 12 um | 10 um | `make check-final` at 5e025ab |
+| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 5e025ab |
+| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | `make check-targets` at 5e025ab |
 | layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | floorplan checks; `routing` of both sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 80ce474; top 9014cbd |
-| clock slew at TT | at most 60 ps | bank 42.1 ps, top 35.2 ps | both sign-off runs |
-| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank 80ce474, top 9014cbd sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 80ce474; top 5e025ab |
+| clock slew at TT | at most 60 ps | bank 42.1 ps, top 38.6 ps | both sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank 80ce474, top 5e025ab sign-off runs |
 | power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | both sign-off runs |
 | RTL coverage of the bench | 90% of lines and branches | bank 100% / 100%, top 100% / 98.6% | `signoff run --only coverage` at both levels, in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | bank f120886 `signoff run signoff/mob_bank.toml --only bench,coverage,mutants`; top e70215b |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 9014cbd |
-| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 9014cbd (top chains in their order after the tree); in CI on the placed ones |
-| top's hold cells at the tree stage (project target) | at most 1,200 | 966 (input ports 789, scan 67, top to top 76), from 3,152 at 7656ee1 | 80ce474 tree stage, `scripts/clock_plan_report.tcl` (`runs/sendai_mob_release_1_1.rst`) |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 5e025ab |
+| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 5e025ab (top chains in their order after the tree); in CI on the placed ones |
+| top's hold cells at the tree stage (project target) | at most 1,200 | 893 (input ports 779, scan 74, top to top 8), from 3,152 at 7656ee1 | 6a3674a tree stage of the 5e025ab build, `make top-clock-report` (`runs/sendai_mob_release_1_1.rst`) |
 | hand-off views | every view reads back | 15 views read back | 9014cbd `make handoff` (89 s); 7656ee1 in `runs/handoff.rst` |
 
 ## Status
@@ -110,8 +110,8 @@ checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-A rehearsal on a clean clone of 9014cbd, with an empty HOME and CI=true,
-passed in 18 minutes 25 seconds (1,105 s), while a layout build ran beside
+A rehearsal on a clean clone of c9b23bb, with an empty HOME and CI=true,
+passed in 19 minutes 17 seconds (1,157 s), while a layout build ran beside
 it.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
