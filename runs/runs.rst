@@ -89,6 +89,32 @@ Records
 * ``sendai_mob_release_1_1.rst``: the builds of release 1.1, bank trunk,
   chains by leaf, split budgets and the top built against budget views.
 
+Release 1.1
+-----------
+
+``make signoff`` and then ``make handoff`` ran on a clean checkout of
+c9b23bb with an empty build folder and the locked limits beside it, followed
+by ``make handoff-fault`` and ``signoff run --release`` at each level (each
+with its own ``--out``).
+
+============================================ =============================== ==========
+run                                          result                          time
+============================================ =============================== ==========
+``make signoff``                             both levels ``SIGNOFF PASS``;   5,400 s
+                                             own scripts pass
+``make handoff``                             15 views read back              86 s
+``make handoff-fault``                       every damaged view fails
+``signoff run --release``, ``mob_bank``      ``SIGNOFF PASS``                439 s
+``signoff run --release``, ``sendai_mob``    ``SIGNOFF PASS``                1,010 s
+============================================ =============================== ==========
+
+The bank took 33 minutes from synthesis to its views, the top 32 minutes to
+its ECO layout (detailed route 14 minutes, ECO 10), and the two sign-off runs
+and the own scripts about 25 minutes. The top's routed netlist after the ECO
+and the flat timing report are identical to those of the working build
+(5e025ab), whose ``signoff run --record`` wrote ``runs/signoff.csv``, and the
+``record`` check of both levels passed against it.
+
 Release 1.0
 -----------
 

@@ -202,11 +202,41 @@ banks stand 35 to 63 ps ahead of the top at the slow corner and 14 to 36 ps
 at the fast one; the east columns (banks 2, 3, 6 and 7) are about 20 ps
 further ahead than the west ones.
 
+The top's side of each group, worst port over the eight banks, before and
+after (ps, positive inside the budget; ``func`` setup at the slow corner and
+hold at the fast one). The 9014cbd column counts the top's own port budgets
+from the mean of all registers, which moves the ``scan_in`` hold figures;
+the flat timing run of 6cbd8df's script on the same layouts gives +20.2 ps
+for them.
+
+============ ========= ================= ================= ================= =================
+group        direction setup, 9014cbd    setup, 5e025ab    hold, 9014cbd     hold, 5e025ab
+============ ========= ================= ================= ================= =================
+records      input     -16.7             +84.4             +30.9             +22.9
+replies      output    +114.9            +131.6            +8.4              +47.2
+invalidation input     +114.9            +150.8            +36.4             +41.7
+marks        output    +72.6             +124.2            +22.2             +38.0
+releases     input     +37.1             +248.1            +44.3             +27.0
+reset        input     +165.5            +237.2            +93.3             +52.2
+scan_in      input     +135.6            +93.1             -7.9              +18.5
+scan_out     output    +49.7             +73.1             +58.8             +31.6
+============ ========= ================= ================= ================= =================
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of c9b23bb with an empty build folder
+passed at both levels in 5,400 s, and ``make handoff`` read all 15 views back
+in 86 s (``runs/runs.rst``, *Release 1.1*). ``signoff run --release`` then
+gave ``SIGNOFF PASS`` at both levels (439 s for the bank, 1,010 s for the
+top). The top's routed netlist and the flat timing report equal those of the
+5e025ab build above.
+
 Not done
 --------
 
-* The release run of 1.1 (clean checkout, ``make signoff``, ``make
-  handoff``, ``signoff run --release``) is recorded in ``runs/runs.rst`` and
-  the README once it has run.
+* The top's worst setup, +2.9 ps on ``flush_count[4]`` to
+  ``u_flush.range_end[8]_reg``, lost 23.4 ps against 9014cbd, and the cause
+  was not traced.
 * The east-west difference of the banks' offset was not traced.
 * The bank's side table in ``doc/budgets.rst`` is that of the ccb37dd bank.

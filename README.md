@@ -13,23 +13,25 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Release 1.0 (tag `v1.0`, commit 7656ee1) is **signed off** at both levels
-(`SIGNOFF PASS`) with every own script passing; it is described under
-Release. The current flow is the work towards release 1.1: a clock trunk of
-its own for the banks, chains stitched by clock leaf, a hold margin set from
-the flow-to-sign-off gap, and bank port budgets split per group and judged on
-the top's side. Built from a clean checkout (9014cbd), both levels give
-`SIGNOFF PASS`, and the top's hold cells at the tree stage fell from 3,152 to
-966. Flat timing still fails (listed in `signoff/pending`), so 1.1 is not
-released.
+Release 1.1 (tag `v1.1`, commit c9b23bb) is **signed off** at both levels
+(`SIGNOFF PASS`, also with `signoff run --release`) with every own script
+passing, flat timing included; it is described under Release. From release
+1.0 (tag `v1.0`, commit 7656ee1, still buildable) it changes the flow, not
+the RTL or the outline: the banks get a clock trunk of their own, the chains
+are stitched again by clock leaf after the tree, the bank port budgets are
+split per group and the top is built against budget views of the bank, so
+that the top's side of every bank path meets its own share, and the ECO
+repairs slew, load and hold on the extracted wires. The top's hold cells at
+the tree stage fell from 3,152 to 893.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. Figures are those of the 1.1 build from a clean
-checkout: the bank's sign-off run at 80ce474 and the top's at 9014cbd (the
-bank is unchanged between them), with `signoff run --record` on the same
-layouts. Release 1.0's figures are under Release.
+model, so they are estimates. Figures are those of release 1.1: the working
+build (bank of 80ce474, top of 5e025ab, `signoff run --record`) and the
+release run of `make signoff` on a clean checkout of c9b23bb, which gave the
+same figures, the same routed top netlist and the same flat timing report.
+Release 1.0's figures are under Release.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -57,7 +59,7 @@ layouts. Release 1.0's figures are under Release.
 | no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 5e025ab |
 | scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 5e025ab (top chains in their order after the tree); in CI on the placed ones |
 | top's hold cells at the tree stage (project target) | at most 1,200 | 893 (input ports 779, scan 74, top to top 8), from 3,152 at 7656ee1 | 6a3674a tree stage of the 5e025ab build, `make top-clock-report` (`runs/sendai_mob_release_1_1.rst`) |
-| hand-off views | every view reads back | 15 views read back | 9014cbd `make handoff` (89 s); 7656ee1 in `runs/handoff.rst` |
+| hand-off views | every view reads back | 15 views read back | c9b23bb release run, `make handoff` (86 s); 7656ee1 in `runs/handoff.rst` |
 
 ## Status
 
@@ -68,24 +70,19 @@ by mode, the flow of both levels to GDS with its floorplan, pin,
 power-grid, scan, clock-tree, routing and ECO scripts, and the hand-off:
 views (`make handoff`), bank port budgets (`doc/budgets.rst`), generated pin
 tables (`doc/pins_*.csv`, `make pin-order`) and integration notes
-(`doc/integration.rst`). `signoff/pending` holds the flat timing row.
+(`doc/integration.rst`). `signoff/pending` is empty.
 
 Open:
 
-- Flat timing fails at 9014cbd (`signoff/pending`). The top's side of
-  `rec_index[22]` into bank 7 is 16.7 ps over its 722 ps (SS), and of
-  `scan_in[2]` into bank 5 8.9 ps short of the 20 ps hold promise (FF). The
-  banks stand 57 to 76 ps ahead of the top's mean at the slow corner, where
-  the flow's estimate was 51 ps. The flat run also counts the top's port
-  budgets from the mean of all registers, banks included, which that offset
-  moves about 60 ps ahead of the top's own mean. The top's input ports then
-  miss hold by up to 48.6 ps there, while the top's sign-off, which counts
-  from the top's registers, finds +1.5 ps. Which reference the flat run should
-  use for the top's ports is not settled.
-- The top's worst hold at sign-off is +1.5 ps at the fast corner on
-  `ret_data[15]`, an input port.
-- Release 1.1 (clean `make signoff`, `make handoff`, `signoff run --release`,
-  tag `v1.1`) has not been made.
+- The top's worst setup is +2.9 ps at the slow corner, on a path of the top
+  alone from the input port `flush_count[4]` (610 ps of input budget) to
+  `u_flush.range_end[8]_reg`; in 9014cbd it was +26.3 ps, and why it lost
+  slack was not traced.
+- The banks stand 35 to 63 ps ahead of the top's mean at the slow corner,
+  the east columns about 20 ps further than the west ones; the cause of that
+  spread was not traced. Every budget holds with it.
+- The bank's side table in `doc/budgets.rst` is still that of the bank of
+  ccb37dd, and the typical corner is not in the insertion-delay table.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF.
 - Points for chip integration are listed in `doc/integration.rst`.
@@ -118,15 +115,57 @@ it.
 sign-off command on each level, and runs the scan shift simulation, the reset
 simulation, flat timing (`make flat-timing`), the floorplan checks on the
 routed databases (`make check-final`) and the target check
-(`make check-targets`). From a clean checkout it took 2 hours 1 minute
-(7,273 s) on this machine. `make handoff` then writes the hand-off views to
-`build/handoff/` and reads each one back, in 87 s. `make pictures` writes the
+(`make check-targets`). From a clean checkout of c9b23bb it took 1 hour
+30 minutes (5,400 s) on this machine. `make handoff` then writes the
+hand-off views to `build/handoff/` and reads each one back, in 86 s. `make pictures` writes the
 committed layout pictures from the final databases.
 
 ## Release
 
-Release 1.1 has not been made: its flat timing still fails (Status). Its
-builds are recorded in `runs/sendai_mob_release_1_1.rst`.
+Release 1.1 is commit c9b23bb (tag `v1.1`). Its builds are recorded in
+`runs/sendai_mob_release_1_1.rst`. On a clean checkout of c9b23bb with an
+empty build folder and the locked limits beside it:
+
+| run | result | time |
+|---|---|---|
+| `make signoff` | `SIGNOFF PASS` for `mob_bank` and `sendai_mob` (`lock` and `record` included); scan shift, reset, flat timing, floorplan and target checks pass | 5,400 s |
+| `make handoff` | 15 views read back | 86 s |
+| `make handoff-fault` | every damaged view fails its read-back | under a minute |
+| `signoff run signoff/mob_bank.toml --release` | `SIGNOFF PASS` | 439 s |
+| `signoff run signoff/sendai_mob.toml --release` | `SIGNOFF PASS` | 1,010 s |
+
+The bank took 33 minutes from synthesis to its views, the top 32 minutes to
+its ECO layout (detailed route 14 minutes, ECO 10), and the sign-off runs and
+the own scripts 25 minutes, at 8 threads for the bank and 10 for the top.
+The routed top netlist after the ECO and the flat timing report are
+identical to those of the working build, and every figure of the table
+above equals this run's. The commits after c9b23bb change only the README,
+`doc/` and `runs/`.
+
+What changed from 1.0, with figures of 1.0 against 1.1:
+
+| figure | 1.0 (7656ee1) | 1.1 (c9b23bb) |
+|---|---|---|
+| top's hold cells at the tree stage | 3,152 | 893 |
+| top's routed cells | 16,088 | 14,083 |
+| top's cell area | 1,897 um² | 1,771 um² |
+| top's power at the workload, TT | 143.1 mW | 142.5 mW |
+| top's worst setup / hold | +23.2 / +1.0 ps | +2.9 / +8.3 ps |
+| bank's worst setup / hold | +8.5 / +12.2 ps | +8.6 / +10.6 ps |
+| bank port budgets, top's side | overrun by up to 108.2 ps, not checked | every group within its share in all eight banks, checked by flat timing |
+
+- Clock: the banks' clock pins hang on a trunk of their own after the tree,
+  which puts the banks' registers 25 ps ahead of the top's at the fast
+  corner, to within half a buffer's delay; the top's tree no longer carries
+  the banks' latency.
+- Scan: chains are stitched again by clock leaf after the tree, and the
+  top's floorplan check traces every chain.
+- Hold: the flow keeps 15 ps of margin and may use HB1xp67 and HB2xp67 after
+  the tree; the ECO reads the SDC on the extracted wires and keeps 10 ps.
+- Budgets: split per group in one table (`constraints/mob_bank.budgets.tcl`),
+  read by both bank SDCs, the bank's budget views, which the top's flow
+  times against, and flat timing, which now judges the top's side of every
+  group and counts the top's own port budgets from the top's registers.
 
 Release 1.0 is commit 7656ee1 (tag `v1.0`), and the tag stays buildable.
 Both levels are signed off. Its figures were bank setup +8.5 ps, hold
