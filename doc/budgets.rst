@@ -131,29 +131,35 @@ Output widths are at ``WAYS`` = 3. In ``shift`` the bank's SDC holds
 The bank's side
 ---------------
 
-The bank's own sign-off run times it against these budgets alone. In the run
-of ccb37dd (``signoff run signoff/mob_bank.toml``, ``SIGNOFF PASS``) the
-worst slack of a path that starts or ends at a port of each group was as
-follows, in ``func``.
+The bank's own sign-off run times it against these budgets alone. On the
+sign-off layout of the bank of 80ce474 (release 1.1, ``SIGNOFF PASS``), the
+worst slack of a path that starts at an input port or ends at an output port
+of each group was as follows, in ``func`` with the budgets of the table above
+(``make bank-side``, ``scripts/bank_side.tcl``, one ``sta`` session a corner
+on the sign-off netlist and SPEF with the bank's functional SDC).
 
-====================== ============== ============== ============== ==============
-group                  inputs, setup  inputs, hold   outputs, setup outputs, hold
-                       SS (ps)        FF (ps)        SS (ps)        FF (ps)
-====================== ============== ============== ============== ==============
-records                +200.8         +17.3
-replies                                              +238.9         +19.9
-invalidation and marks +208.6         +22.4          +149.6         +21.2
-flush and free         +213.6         +18.9
-reset                  +146.2         +27.6
-test and scan          +8.5           +16.5          +196.7         +12.4
-====================== ============== ============== ============== ==============
+============ ========= ============== ============== ============== ==============
+group        direction setup, SS (ps) hold, SS (ps)  setup, FF (ps) hold, FF (ps)
+============ ========= ============== ============== ============== ==============
+records      input     +203.5         +35.6          +280.0         +17.6
+replies      output    +103.3         +73.0          +164.7         +24.6
+invalidation input     +210.9         +42.2          +284.1         +21.1
+marks        output    +49.9          +63.5          +155.7         +18.6
+releases     input     +88.3          +31.4          +156.8         +16.0
+reset        input     +152.1         +45.7          +238.8         +23.4
+test         input     +8.6           +65.0          +98.9          +48.1
+scan_in      input     +41.9          +28.1          +107.2         +17.9
+scan_out     output    +190.1         +45.0          +272.9         +10.6
+============ ========= ============== ============== ============== ==============
 
-The +8.5 ps is ``scan_en`` to the SE pins of the bypass registers in
+The +8.6 ps is ``scan_en`` to the SE pins of the bypass registers in
 ``u_lookup``, which carries the whole 722 ps although ``scan_en`` is static
-in functional use. It is also the bank's worst setup slack. In ``shift``
-every setup slack is above +3,257 ps and the hold slacks equal those above.
-The bank uses little of its share on the functional ports, because every
-input meets a flop at the pin and every output leaves one.
+in functional use. It is also the bank's worst setup slack. The releases,
+the marks and the replies keep less than the other groups because their
+share on the bank's side is 261 to 291 ps, and the chain inputs because
+theirs is 211 ps. The bank's worst hold, +10.6 ps, is on a chain output.
+``make bank-side`` stops when a group's port pattern matches nothing, as it
+did once on a table damaged that way.
 
 Flat timing in the eight placed banks
 -------------------------------------

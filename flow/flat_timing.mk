@@ -167,3 +167,18 @@ flat-timing-fault-spef:
 flat-timing-fault-budget: FLAT_BUDGETS = $(FLAT_FAULT)/mob_bank.budgets.tcl
 flat-timing-fault-budget:
 	$(call flat_timing_session,$(FLAT_FAULT)/budget,func,slow,$(FLAT_SDC_func),$(FLAT_BANK_SPEF_slow))
+
+# THE BANK'S SIDE
+# The worst slack of the bank's own side of each budget group, from the bank's
+# sign-off layout with its functional SDC, at the slow and the fast corner
+# (scripts/bank_side.tcl), for the table of doc/budgets.rst.
+BANK_SIDE_WORK = build/bank_side
+.PHONY: bank-side
+bank-side:
+	mkdir -p $(BANK_SIDE_WORK)
+	$(foreach corner,slow fast,BANK_SIDE_CORNER=$(corner) BANK_SIDE_LIBS='$(FLAT_LIBS_$(corner))' \
+	  BANK_SIDE_NETLIST=$(FLAT_BANK_NETLIST) BANK_SIDE_SPEF=$(FLAT_BANK_SPEF_$(corner)) \
+	  BANK_SIDE_SDC=$(FLAT_BANK_SDC_func) BANK_SIDE_BUDGETS=$(FLAT_BUDGETS) \
+	  sta -no_splash -exit scripts/bank_side.tcl > $(BANK_SIDE_WORK)/$(corner).log 2>&1 \
+	  && grep '^BANK SIDE' $(BANK_SIDE_WORK)/$(corner).log \
+	  && test $$(grep -c '^BANK SIDE' $(BANK_SIDE_WORK)/$(corner).log) -eq $$(grep -c '^  {' $(FLAT_BUDGETS)) &&) true

@@ -239,4 +239,3 @@ Not done
   ``u_flush.range_end[8]_reg``, lost 23.4 ps against 9014cbd, and the cause
   was not traced.
 * The east-west difference of the banks' offset was not traced.
-* The bank's side table in ``doc/budgets.rst`` is that of the ccb37dd bank.

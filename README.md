@@ -81,8 +81,8 @@ Open:
 - The banks stand 35 to 63 ps ahead of the top's mean at the slow corner,
   the east columns about 20 ps further than the west ones; the cause of that
   spread was not traced. Every budget holds with it.
-- The bank's side table in `doc/budgets.rst` is still that of the bank of
-  ccb37dd, and the typical corner is not in the insertion-delay table.
+- The typical corner is not in the insertion-delay table of
+  `doc/integration.rst`.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF.
 - Points for chip integration are listed in `doc/integration.rst`.
@@ -140,7 +140,9 @@ the own scripts 25 minutes, at 8 threads for the bank and 10 for the top.
 The routed top netlist after the ECO and the flat timing report are
 identical to those of the working build, and every figure of the table
 above equals this run's. The commits after c9b23bb change only the README,
-`doc/` and `runs/`.
+`doc/` and `runs/`, and add the report `make bank-side`
+(`scripts/bank_side.tcl`, the bank's side of each budget group), which no
+build stage reads.
 
 What changed from 1.0, with figures of 1.0 against 1.1:
 
