@@ -238,4 +238,11 @@ Not done
 * The top's worst setup, +2.9 ps on ``flush_count[4]`` to
   ``u_flush.range_end[8]_reg``, lost 23.4 ps against 9014cbd, and the cause
   was not traced.
-* The east-west difference of the banks' offset was not traced.
+* The east-west difference of the banks' offset is not repaired. Traced on
+  the extracted top of c9b23bb (one ``openroad`` session with the SS SPEF
+  and the sign-off SDC): the trunk's spine net reaches its west buffer at
+  148.0 ps and its east buffer at 131.2 ps, late arrival at the slow corner,
+  from buffers 94.5 um either side of the root; the west arm passes the
+  keep-out, which bars M1 to M4, and column 1's buffer stands below it. The
+  bank pins see 188.6 to 197.0 ps in the west and 169.0 to 170.8 ps in the
+  east, where the tree stage's estimate had them within 6 ps.

@@ -79,8 +79,13 @@ Open:
   `u_flush.range_end[8]_reg`; in 9014cbd it was +26.3 ps, and why it lost
   slack was not traced.
 - The banks stand 35 to 63 ps ahead of the top's mean at the slow corner,
-  the east columns about 20 ps further than the west ones; the cause of that
-  spread was not traced. Every budget holds with it.
+  the east columns about 20 ps further than the west ones. On the extracted
+  top the spine net of the trunk reaches its west buffer 16.8 ps after its
+  east one (SS), and the west bank pins see 188.6 to 197.0 ps against 169.0
+  to 170.8 ps in the east; the west arm passes the keep-out, which bars M1
+  to M4. The tree stage's estimate saw the pins within 6 ps. Every budget
+  holds with the spread; balancing the two arms on extracted wires is left
+  for a later build.
 - The typical corner is not in the insertion-delay table of
   `doc/integration.rst`.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
