@@ -114,7 +114,8 @@ synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
 A rehearsal on a clean clone of c9b23bb, with an empty HOME and CI=true,
 passed in 19 minutes 17 seconds (1,157 s), while a layout build ran beside
-it.
+it, and one on cd3c9ff, with nothing beside it, in 17 minutes 8 seconds
+(1,028 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
