@@ -2,7 +2,11 @@
 package mob_pkg;
 
   // TABLE
-  localparam int WAYS = 3;                     // ways per bank, 2 to 6
+`ifdef MOB_WAYS
+  localparam int WAYS = `MOB_WAYS;             // ways per bank, 2 to 6
+`else
+  localparam int WAYS = 3;
+`endif
   localparam int BANKS = 8;
   localparam int SETS = 32;
   localparam int PIPES = 3;                    // record intake pipes
