@@ -2,6 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 8
 
+include flow/config.mk
 include flow/mob_bank.mk
 include flow/sendai_mob.mk
 include flow/reset_x.mk
@@ -22,8 +23,8 @@ ci: ci-function ci-flow ci-early check-faults ci-own ci-scan
 ci ci-flow ci-early check-faults ci-scan: BANK_VIEW_STAGE = place
 
 ci-function:
-	signoff run signoff/mob_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_mob_bank
-	signoff run signoff/sendai_mob.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_sendai_mob
+	signoff run signoff/$(BANK_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$(BANK_LEVEL)
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$(TOP_LEVEL)
 
 ci-flow: bank-check top-floorplan-check
 
@@ -38,8 +39,8 @@ ci-scan: bank-place top-place
 	  SCAN_SHIFT_TOP_CHAINS=$(TOP_WORK)/scan_chains.tsv
 
 ci-early: bank-place top-synth
-	signoff run signoff/mob_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
-	signoff run signoff/sendai_mob.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+	signoff run signoff/$(BANK_LEVEL).toml --early $(BANK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # PROTOCOL MODELS
 # Outside CI: each model runs for minutes.
@@ -48,7 +49,7 @@ model:
 
 # OWN CHECKS ON BAD INPUT
 # Each check must fail on a deliberately damaged copy of its input.
-FAULTS = build/faults
+FAULTS = build/faults$(CONFIG_SUFFIX)
 .PHONY: check-faults
 
 check-faults: bank-check top-floorplan-check
@@ -86,17 +87,17 @@ check-final:
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 check-targets:
-	TARGET_BANK_REPORT=$(SIGNOFF_REPORTS)/mob_bank/report.json \
-	  TARGET_TOP_REPORT=$(SIGNOFF_REPORTS)/sendai_mob/report.json $(TARGET_RUN)
+	TARGET_BANK_REPORT=$(SIGNOFF_REPORTS)/$(BANK_LEVEL)/report.json \
+	  TARGET_TOP_REPORT=$(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json $(TARGET_RUN)
 
 # The bank's report with its drop raised to 0.6% must fail the split.
 check-targets-fault:
 	mkdir -p $(FAULTS)
-	sed 's/"ir_drop_pct": [0-9][0-9.e+-]*/"ir_drop_pct": 0.6/' $(SIGNOFF_REPORTS)/mob_bank/report.json \
+	sed 's/"ir_drop_pct": [0-9][0-9.e+-]*/"ir_drop_pct": 0.6/' $(SIGNOFF_REPORTS)/$(BANK_LEVEL)/report.json \
 	  > $(FAULTS)/mob_bank_report.json
 	grep -q '"ir_drop_pct": 0.6' $(FAULTS)/mob_bank_report.json
 	! TARGET_BANK_REPORT=$(FAULTS)/mob_bank_report.json \
-	  TARGET_TOP_REPORT=$(SIGNOFF_REPORTS)/sendai_mob/report.json $(TARGET_RUN) > $(FAULTS)/targets.log 2>&1
+	  TARGET_TOP_REPORT=$(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json $(TARGET_RUN) > $(FAULTS)/targets.log 2>&1
 	grep -q "FAIL  bank_ir" $(FAULTS)/targets.log
 	@echo "check-targets-fault: the target check failed on the raised drop"
 
@@ -106,19 +107,19 @@ check-targets-fault:
 # both levels give SIGNOFF PASS and every script passes.
 .PHONY: signoff
 signoff: bank-views top-eco
-	-signoff run signoff/mob_bank.toml -j $(SIGNOFF_CORES)
-	-signoff run signoff/sendai_mob.toml -j $(SIGNOFF_CORES)
+	-signoff run signoff/$(BANK_LEVEL).toml -j $(SIGNOFF_CORES)
+	-signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -k scan-shift-bank scan-shift-top reset-x flat-timing \
 	  check-final check-targets
-	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/mob_bank/report.json
-	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/sendai_mob/report.json
+	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(BANK_LEVEL)/report.json
+	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json
 
 # LAYOUT PICTURES
 # The committed pictures of the final layouts (scripts/layout_picture.sh).
 .PHONY: pictures
 pictures:
-	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb doc/layout_small.png 600 300 \
+	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb doc/layout_small$(CONFIG_SUFFIX).png 600 300 \
 	  $(abspath $(TOP_BANK_LEF))
-	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb runs/sendai_mob_routed.png 1400 700 \
+	ROUTING=1 scripts/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb runs/$(TOP_LEVEL)_routed.png 1400 700 \
 	  $(abspath $(TOP_BANK_LEF))
-	ROUTING=1 scripts/layout_picture.sh $(BANK_RESULTS)/6_final.odb runs/mob_bank_routed.png 1000 800
+	ROUTING=1 scripts/layout_picture.sh $(BANK_RESULTS)/6_final.odb runs/$(BANK_LEVEL)_routed.png 1000 800

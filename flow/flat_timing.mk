@@ -5,7 +5,7 @@
 # results instead, whose single SPEF serves both corners.
 FLAT_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 FLOW_HOME ?= /opt/orfs/flow
-FLAT_WORK = build/flat_timing
+FLAT_WORK = build/flat_timing$(CONFIG_SUFFIX)
 FLAT_REPORT = $(FLAT_WORK)/flat_timing.rpt
 FLAT_SOURCE ?= signoff
 FLAT_THREADS = 2
@@ -14,19 +14,19 @@ FLAT_CORNERS = slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 ifeq ($(FLAT_SOURCE),flow)
-FLAT_BANK_NETLIST ?= build/mob_bank/results/asap7/mob_bank/base/6_final.v
-FLAT_TOP_NETLIST ?= build/sendai_mob/results/asap7/sendai_mob/base/6_final.v
-FLAT_BANK_SPEF_slow ?= build/mob_bank/results/asap7/mob_bank/base/6_final.spef
-FLAT_BANK_SPEF_fast ?= build/mob_bank/results/asap7/mob_bank/base/6_final.spef
-FLAT_TOP_SPEF_slow ?= build/sendai_mob/results/asap7/sendai_mob/base/6_final.spef
-FLAT_TOP_SPEF_fast ?= build/sendai_mob/results/asap7/sendai_mob/base/6_final.spef
+FLAT_BANK_NETLIST ?= build/$(BANK_LEVEL)/results/asap7/mob_bank/base/6_final.v
+FLAT_TOP_NETLIST ?= build/$(TOP_LEVEL)/results/asap7/sendai_mob/base/6_final.v
+FLAT_BANK_SPEF_slow ?= build/$(BANK_LEVEL)/results/asap7/mob_bank/base/6_final.spef
+FLAT_BANK_SPEF_fast ?= build/$(BANK_LEVEL)/results/asap7/mob_bank/base/6_final.spef
+FLAT_TOP_SPEF_slow ?= build/$(TOP_LEVEL)/results/asap7/sendai_mob/base/6_final.spef
+FLAT_TOP_SPEF_fast ?= build/$(TOP_LEVEL)/results/asap7/sendai_mob/base/6_final.spef
 else
-FLAT_BANK_NETLIST ?= build/signoff/mob_bank/layout/final.v
-FLAT_TOP_NETLIST ?= build/signoff/sendai_mob/layout/final.v
-FLAT_BANK_SPEF_slow ?= build/signoff/mob_bank/parasitics/SS.spef
-FLAT_BANK_SPEF_fast ?= build/signoff/mob_bank/parasitics/FF.spef
-FLAT_TOP_SPEF_slow ?= build/signoff/sendai_mob/parasitics/SS.spef
-FLAT_TOP_SPEF_fast ?= build/signoff/sendai_mob/parasitics/FF.spef
+FLAT_BANK_NETLIST ?= build/signoff/$(BANK_LEVEL)/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/$(TOP_LEVEL)/layout/final.v
+FLAT_BANK_SPEF_slow ?= build/signoff/$(BANK_LEVEL)/parasitics/SS.spef
+FLAT_BANK_SPEF_fast ?= build/signoff/$(BANK_LEVEL)/parasitics/FF.spef
+FLAT_TOP_SPEF_slow ?= build/signoff/$(TOP_LEVEL)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= build/signoff/$(TOP_LEVEL)/parasitics/FF.spef
 endif
 
 FLAT_SDC_func = constraints/sendai_mob.func.sdc
@@ -172,7 +172,7 @@ flat-timing-fault-budget:
 # The worst slack of the bank's own side of each budget group, from the bank's
 # sign-off layout with its functional SDC, at the slow and the fast corner
 # (scripts/bank_side.tcl), for the table of doc/budgets.rst.
-BANK_SIDE_WORK = build/bank_side
+BANK_SIDE_WORK = build/bank_side$(CONFIG_SUFFIX)
 .PHONY: bank-side
 bank-side:
 	mkdir -p $(BANK_SIDE_WORK)

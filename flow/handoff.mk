@@ -2,7 +2,7 @@
 # Both levels from their final databases: the routed bank and the top's ECO
 # variant. Each view is read back once by the tool that a user loads it into.
 FLOW_HOME ?= /opt/orfs/flow
-HANDOFF = build/handoff
+HANDOFF = build/handoff$(CONFIG_SUFFIX)
 HANDOFF_BANK = $(HANDOFF)/mob_bank
 HANDOFF_TOP = $(HANDOFF)/sendai_mob
 HANDOFF_WORK = $(HANDOFF)/readback

@@ -1,4 +1,4 @@
-BANK_BUILD_DIR ?= build/mob_bank
+BANK_BUILD_DIR ?= build/$(BANK_LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/mob_bank/files.mk
@@ -15,9 +15,9 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(BANK_WORK) \
-  NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
+  NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)' MOB_WAYS=$(WAYS)
 BANK_STAGE = flow/scripts/stage.sh
-BANK_SETTINGS = $(BANK_DONT_USE) $(BANK_CORES)
+BANK_SETTINGS = $(BANK_DONT_USE) $(BANK_CORES) WAYS=$(WAYS)
 
 # STAGE INPUTS
 BANK_SYNTH_INPUTS = $(addprefix rtl/,$(BANK_RTL)) flow/mob_bank/files.mk \
@@ -53,7 +53,7 @@ bank-place: bank-floorplan
 BANK_LAYOUT_CONFIG = flow/mob_bank/layout.mk
 BANK_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(BANK_LAYOUT_CONFIG)) WORK_HOME=$(BANK_WORK) \
-  NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)'
+  NUM_CORES=$(BANK_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)' MOB_WAYS=$(WAYS)
 BANK_CTS_INPUTS = $(BANK_KEYS)/place.key $(BANK_LAYOUT_CONFIG) \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/mob_bank.func.sdc \
   constraints/mob_bank.budgets.tcl

@@ -1,7 +1,7 @@
 include flow/mob_bank/files.mk
 include flow/sendai_mob/files.mk
 
-RESET_X_DIR = build/reset_x
+RESET_X_DIR = build/reset_x$(CONFIG_SUFFIX)
 RESET_X_MODELS = rtl/macros/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_R.sv
 RESET_X_BANK_SOURCES ?= $(addprefix rtl/,$(BANK_RTL)) $(RESET_X_MODELS)
 RESET_X_TOP_SOURCES ?= $(addprefix rtl/,$(BANK_RTL) $(filter-out $(BANK_RTL),$(TOP_RTL))) $(RESET_X_MODELS)
@@ -16,7 +16,7 @@ RESET_X_PLUSARGS ?=
 define reset_x_sim
 	rm -rf $(1)
 	mkdir -p $(1)
-	iverilog -g2012 -Wall -Wno-timescale -s $(2) -o $(1)/sim.vvp $(3) tb/$(2).sv > $(1)/compile.log 2>&1 \
+	iverilog -g2012 -Wall -Wno-timescale -DMOB_WAYS=$(WAYS) -s $(2) -o $(1)/sim.vvp $(3) tb/$(2).sv > $(1)/compile.log 2>&1 \
 	  || { cat $(1)/compile.log; exit 1; }
 	grep -v 'sorry: constant selects' $(1)/compile.log || true
 	cd $(1) && { timeout 60 vvp -N sim.vvp $(RESET_X_PLUSARGS) > sim.log 2>&1; status=$$?; cat sim.log; exit $$status; }

@@ -1,6 +1,6 @@
 # SCAN SHIFT SIMULATION
 # Netlists default to the routed results and may be given as .v or .odb.
-SCAN_SHIFT_WORK = build/scan_shift
+SCAN_SHIFT_WORK = build/scan_shift$(CONFIG_SUFFIX)
 SCAN_SHIFT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 SCAN_SHIFT_BANK_CHAINS ?= $(BANK_WORK)/scan_chains.tsv
 SCAN_SHIFT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v

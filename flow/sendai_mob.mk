@@ -1,6 +1,6 @@
 include flow/sendai_mob/files.mk
 
-TOP_BUILD_DIR ?= build/sendai_mob
+TOP_BUILD_DIR ?= build/$(TOP_LEVEL)
 
 TOP_CONFIG = flow/sendai_mob/config.mk
 TOP_WORK = $(abspath $(TOP_BUILD_DIR))
@@ -14,11 +14,11 @@ TOP_CORES = 10
 # the top's flow is timed against the bank's port budgets, not against the
 # bank's real timing, so that the top's side meets its share of every bank
 # path. Sign-off, flat timing and the hand-off read the real views.
-TOP_BANK_VIEWS ?= build/mob_bank/views
+TOP_BANK_VIEWS ?= build/$(BANK_LEVEL)/views
 TOP_BANK_LEF ?= $(TOP_BANK_VIEWS)/mob_bank.lef
 TOP_BANK_SLOW_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_budget_slow.lib
 TOP_BANK_FAST_LIB ?= $(TOP_BANK_VIEWS)/mob_bank_budget_fast.lib
-TOP_BANK_GDS ?= build/mob_bank/results/asap7/mob_bank/base/6_final.gds
+TOP_BANK_GDS ?= build/$(BANK_LEVEL)/results/asap7/mob_bank/base/6_final.gds
 
 # The platform overwrites DONT_USE_CELLS, so the whole list is given here.
 # DFFHQx4 has no scan twin.
@@ -26,13 +26,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' MOB_WAYS=$(WAYS) \
   TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
   TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) \
   TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) \
   TOP_OUTLINE=$(TOP_OUTLINE)
 TOP_STAGE = flow/scripts/stage.sh
-TOP_SETTINGS = $(TOP_DONT_USE) $(TOP_CORES)
+TOP_SETTINGS = $(TOP_DONT_USE) $(TOP_CORES) WAYS=$(WAYS)
 
 # STAGE INPUTS
 TOP_SYNTH_INPUTS = $(addprefix rtl/,$(TOP_RTL)) flow/sendai_mob/files.mk \
@@ -75,7 +75,7 @@ top-place: top-floorplan
 TOP_LAYOUT_CONFIG = flow/sendai_mob/layout.mk
 TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_LAYOUT_CONFIG)) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' MOB_WAYS=$(WAYS) \
   TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
   TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) \
   TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) \

@@ -6,6 +6,7 @@ SHARED_FLOW := $(PROJECT_ROOT)/flow/scripts
 export PLATFORM = asap7
 export DESIGN_NAME = mob_bank
 export DESIGN_NICKNAME = mob_bank
+export MOB_WAYS ?= 3
 
 include $(BANK_FLOW)/files.mk
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/,$(BANK_RTL))
@@ -34,8 +35,15 @@ export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
+# The outline of each configuration is fixed from its first synthesis at 54%
+# utilization (doc/plan.rst, Floorplan).
+ifeq ($(MOB_WAYS),4)
+export DIE_AREA = 0 0 95.040 78.030
+export CORE_AREA = 0.540 0.540 94.500 76.950
+else
 export DIE_AREA = 0 0 84.510 67.500
 export CORE_AREA = 0.540 0.540 83.970 66.420
+endif
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export SCAN_ENABLE_PORT = scan_en
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_replace.tcl

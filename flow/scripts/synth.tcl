@@ -19,8 +19,13 @@ foreach pattern [concat $::env(DONT_USE_CELLS) $held_back] {
 # SOURCES
 # Cells and macros read from Liberty above are instantiated as black boxes.
 # Arrays stay flops, because every memory is an SRAM macro behind a wrapper.
+# MOB_WAYS selects the configuration (rtl/mob_pkg.sv).
+set defines {}
+if {[info exists ::env(MOB_WAYS)]} {
+  lappend defines -D MOB_WAYS=$::env(MOB_WAYS)
+}
 read_slang --top $top --keep-hierarchy --no-implicit-memories \
-  {*}$::env(VERILOG_FILES)
+  {*}$defines {*}$::env(VERILOG_FILES)
 hierarchy -check -top $top
 
 # HIERARCHY

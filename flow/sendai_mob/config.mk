@@ -6,6 +6,7 @@ SHARED_FLOW := $(PROJECT_ROOT)/flow/scripts
 export PLATFORM = asap7
 export DESIGN_NAME = sendai_mob
 export DESIGN_NICKNAME = sendai_mob
+export MOB_WAYS ?= 3
 
 include $(TOP_FLOW)/files.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(TOP_RTL))
