@@ -11,12 +11,12 @@ include flow/flat_timing.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-flow ci-early ci-own ci-scan model
+.PHONY: ci ci-function ci-derivative ci-flow ci-early ci-own ci-scan model
 
 # CI
 # The README's test command. Function checks at both levels, the bank's flow
 # through placement with its checks, and the early sign-off of both levels.
-ci: ci-function ci-flow ci-early check-faults ci-own ci-scan
+ci: ci-function ci-derivative ci-flow ci-early check-faults ci-own ci-scan
 
 # CI takes the bank's views from the placed bank, so the top is placed
 # without routing the bank first.
@@ -25,6 +25,12 @@ ci ci-flow ci-early check-faults ci-scan: BANK_VIEW_STAGE = place
 ci-function:
 	signoff run signoff/$(BANK_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$(BANK_LEVEL)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$(TOP_LEVEL)
+
+# The four-way derivative's lock, design and bench, and its reset simulation.
+ci-derivative:
+	signoff run signoff/mob_bank_w4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_mob_bank_w4
+	signoff run signoff/sendai_mob_w4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_sendai_mob_w4
+	$(MAKE) --no-print-directory reset-x WAYS=4
 
 ci-flow: bank-check top-floorplan-check
 

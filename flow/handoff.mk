@@ -40,8 +40,8 @@ handoff: bank-views top-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-run
 
 handoff-run: handoff-copy handoff-write handoff-sdc pin-order-run
-	cp doc/pins_mob_bank.csv $(HANDOFF_BANK)/
-	cp doc/pins_sendai_mob.csv $(HANDOFF_TOP)/
+	cp doc/pins_$(BANK_LEVEL).csv $(HANDOFF_BANK)/pins_mob_bank.csv
+	cp doc/pins_$(TOP_LEVEL).csv $(HANDOFF_TOP)/pins_sendai_mob.csv
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 -k handoff-read
 	@{ echo "# hand-off of sendai_mob and mob_bank, size in bytes and sha256 of each file"; \
 	  echo "# from $(HANDOFF_BANK_ODB) $$(sha256sum < $(HANDOFF_BANK_ODB) | cut -d' ' -f1)"; \
@@ -163,7 +163,7 @@ pin-order: top-eco
 
 pin-order-run:
 	PIN_BANK_ODB=$(HANDOFF_BANK_ODB) PIN_TOP_ODB=$(HANDOFF_TOP_ODB) \
-	  PIN_BANK_TABLE=doc/pins_mob_bank.csv PIN_TOP_TABLE=doc/pins_sendai_mob.csv \
+	  PIN_BANK_TABLE=doc/pins_$(BANK_LEVEL).csv PIN_TOP_TABLE=doc/pins_$(TOP_LEVEL).csv \
 	  openroad -no_init -threads 1 -exit scripts/pin_order.tcl
 
 # CHECKS ON BAD INPUT
@@ -226,7 +226,7 @@ handoff-fault:
 	  openroad -no_init -threads 1 -exit scripts/pin_order.tcl > $(HANDOFF_FAULT)/pins.log 2>&1
 	grep '^FAIL ' $(HANDOFF_FAULT)/pins.log
 	grep -q '^FAIL  top_edges .*l2_ready (L2 agent) on W, stated E' $(HANDOFF_FAULT)/pins.log
-	grep -q '^FAIL  bank_facing  288 placed pins not facing the spine .*g_bank.5.\.u_bank (R0) on N, spine S' $(HANDOFF_FAULT)/pins.log
+	grep -q '^FAIL  bank_facing  $(if $(filter 3,$(WAYS)),288,298) placed pins not facing the spine .*g_bank.5.\.u_bank (R0) on N, spine S' $(HANDOFF_FAULT)/pins.log
 	! SDC_DESIGN=sendai_mob SDC_MODE=func SDC_OUT=constraints/sendai_mob.func.sdc \
 	  sta -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_FAULT)/sdc.log 2>&1
 	grep '^FAIL ' $(HANDOFF_FAULT)/sdc.log
