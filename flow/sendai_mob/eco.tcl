@@ -272,6 +272,30 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 978 "$repaired cells added or resized by the slew and load repair."
 
+# SETUP
+# The flow's last setup repair runs at global route, on estimated wires and
+# against the tree stage's reference register. In 5e025ab that estimate put
+# the flush unit's leaf about 20 ps later against the reference than the
+# extracted wires do, and the worst paths into u_flush.range_end[8] reached
+# sign-off at +2.9 to +6.8 ps instead of the flow's 10 ps (run record *Thin
+# setup path of the top*). Cells on paths below the margin swap to a faster
+# threshold voltage here, which keeps their footprint and their routes.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+utl::info FLW 980 "$swapped cells swapped to a faster threshold voltage for setup."
+report_worst_slack -max
+
 # HOLD
 # Hold is repaired against the extracted wires, and setup keeps its own
 # margin of 10 ps, now that the port budgets count from the register that
