@@ -1011,10 +1011,15 @@ module sendai_mob_tb;
     l1d.latency_max = 3;
 
     // REASON 3: FULL SET, THEN REPLAY OF THE REFUSED LOAD
-    for (int k = 0; k <= WAYS; k++) begin
+    // The last record waits until the others are taken. Above three ways it
+    // would otherwise meet the record for the last free way in one cycle and
+    // be refused for reason 4.
+    for (int k = 0; k <= WAYS; k++)
       loads.push_back(core.alloc_line(1, make_line(0, 5, tag_for(k))));
+    for (int k = 0; k < WAYS; k++)
       core.force_record(loads[k]);
-    end
+    wait_forced("records for set 5");
+    core.force_record(loads[WAYS]);
     wait_cycles(12);
     retire_all();
 
@@ -1269,7 +1274,8 @@ module sendai_mob_tb;
     drive_test_mode(0);
     core.quiet = 0;
 
-    // lookups: a missing line in every full set, then one held line a bank
+    // lookups: a missing line in every full set, then one held line a bank,
+    // spread so that every way of both sets is looked up in some bank
     for (int b = 0; b < BANKS; b++) begin
       core.force_inv(make_line(b, 0, tag_for(400 + b)));
       core.force_inv(make_line(b, SETS - 1, tag_for(410 + b)));
@@ -1281,7 +1287,7 @@ module sendai_mob_tb;
     read_counters();
     for (int b = 0; b < BANKS; b++) begin
       int held;
-      held = (b % 2) * WAYS + b % WAYS;
+      held = (b % 2) * WAYS + (b / 2) % WAYS;
       core.force_inv(make_line(b, held < WAYS ? 0 : SETS - 1, tag_for(300 + 10 * b + held)));
     end
     guard = 0;
@@ -2126,7 +2132,9 @@ module sendai_mob_tb;
   // PROTOCOL MODEL SCENARIOS
   // Every file gets its own rst_n pulse, so each starts with CTRL, the epoch
   // and the table at their reset values. The reference model checks every
-  // output besides those that the file names.
+  // output besides those that the file names. The placement case fills all
+  // but one way of its sets, so each WAYS has its own file (suffix _wN
+  // beside 3), and a WAYS without one fails the run.
   task automatic test_cases();
     string files [$];
     int guard;
@@ -2136,7 +2144,7 @@ module sendai_mob_tb;
              "tests/cases/model_same_cycle_compare.txt",
              "tests/cases/model_clear_wins.txt",
              "tests/cases/model_flush_reuse.txt",
-             "tests/cases/placement_flushed_pipe.txt"};
+             $sformatf("tests/cases/placement_flushed_pipe%s.txt", WAYS == 3 ? "" : $sformatf("_w%0d", WAYS))};
     traffic_off();
     scenario_mode = 1;
     foreach (files[f]) begin
@@ -2360,6 +2368,36 @@ module sendai_mob_tb;
     retire_all();
   endtask
 
+  // FREES KEEP THE OTHER ENTRIES
+  // Only the first group of the round retires. Every set that still holds
+  // loads of the round then gets records for the free ways that the model
+  // gives it and one more, which must be refused, so an entry that the free
+  // of another index took shows as an accepted record.
+  task automatic sweep_free_round(int round);
+    longint first;
+    bit probed [BANKS][SETS];
+    sweep_fill(round, 0, 0);
+    first = sweep_loads[0];
+    core.auto_retire = 1;
+    core.retire_limit = first + SLOTS;
+    wait_retired(first + SLOTS - 1, 400);
+    core.auto_retire = 0;
+    wait_idle(200);
+    for (int k = SLOTS; k < sweep_lines.size(); k++) begin
+      int bank, set;
+      bank = int'(bank_of(sweep_lines[k]));
+      set = int'(set_of(sweep_lines[k]));
+      if (!probed[bank][set]) begin
+        probed[bank][set] = 1;
+        for (int j = 0; j <= model.free_ways(bank, set); j++)
+          core.force_record(core.alloc_line(1, make_line(bank, set, sweep_tag())));
+      end
+    end
+    wait_forced("sweep records after a free");
+    wait_cycles(5);
+    retire_all();
+  endtask
+
   // MARKS SEEN AT RETIREMENT
   // One line of every set is looked up, a different way in each round, and
   // every fourth record cycle also carries its own invalidation.
@@ -2481,6 +2519,7 @@ module sendai_mob_tb;
       sweep_chunk_round(r, 11, 4);
       for (int offset = 0; offset < SLOTS; offset++)
         sweep_retire_round(r, offset);
+      sweep_free_round(r);
       sweep_mark_round(r, 13);
       sweep_chunk_round(r, 27, 4);
       sweep_fill(r, 0, 0);
