@@ -17,6 +17,24 @@ mob_bank,setup_slack_ns,0.008621
 mob_bank,synth_cells,21064
 mob_bank,timed_endpoints,7172
 mob_bank,wire_length_um,125055
+mob_bank_w4,bench_cycles,1934
+mob_bank_w4,bench_invalidations_per_kcycle,1000
+mob_bank_w4,bench_records_per_kcycle,3000
+mob_bank_w4,bench_retirements_per_kcycle,4000
+mob_bank_w4,bench_workload_end_ns,1430
+mob_bank_w4,bench_workload_start_ns,318
+mob_bank_w4,cell_area_um2,3484.97
+mob_bank_w4,core_area_um2,7179.48
+mob_bank_w4,die_area_um2,7415.97
+mob_bank_w4,excepted_endpoints,0
+mob_bank_w4,exceptions,2
+mob_bank_w4,hold_slack_ns,0.01381
+mob_bank_w4,period_ns,1.111
+mob_bank_w4,power_mw,22.0105
+mob_bank_w4,setup_slack_ns,0.010102
+mob_bank_w4,synth_cells,27733
+mob_bank_w4,timed_endpoints,9054
+mob_bank_w4,wire_length_um,178144
 sendai_mob,bench_cycles,1934
 sendai_mob,bench_invalidations_per_kcycle,1000
 sendai_mob,bench_records_per_kcycle,3000
