@@ -8,6 +8,7 @@ include flow/sendai_mob.mk
 include flow/reset_x.mk
 include flow/scan_shift.mk
 include flow/flat_timing.mk
+include flow/bank_clock_spread.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := ci
@@ -116,7 +117,7 @@ signoff: bank-views top-eco
 	-signoff run signoff/$(BANK_LEVEL).toml -j $(SIGNOFF_CORES)
 	-signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -k scan-shift-bank scan-shift-top reset-x flat-timing \
-	  check-final check-targets
+	  bank-clock-spread check-final check-targets
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(BANK_LEVEL)/report.json
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json
 

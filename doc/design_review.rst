@@ -6,7 +6,8 @@ that the plan and the interface specification now carry. Cycle 0 is the cycle
 in which a transfer is on the pins. A serious fault retires stale data, hangs
 retirement or misses a target. A minor one costs performance, margin or the
 meaning of a figure. Rows C1 to C8 come from the review of the revised clock
-plan and bank port budgets of release 1.1.
+plan and bank port budgets of release 1.1, and rows D1 to D4 from the review
+of the four-way derivative's plan.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +303,43 @@ plan and bank port budgets of release 1.1.
        constraint is met. Their hold side matters in ``shift``, where it is
        unchanged.
      - flat timing, ``scan_in`` rows in both modes
+   * - D1
+     - The derivative keeps the three-way bank trunk, whose spine net crossed
+       the keep-out on the west arm only. On the extracted three-way top the
+       bank clock pins spread 28 ps at SS (west 188.6 to 197.0 ps, east
+       169.0 to 170.8 ps), and the derivative's west arm is 105 um against
+       94.5 um, about 35 ps by length squared, against a target of 10 ps.
+     - serious
+     - The root and arm buffers stand in the channels between banks, so both
+       arms cross banks on M6, and drop buffers feed one line of column
+       buffers that clears the keep-out's halo (``cts_post.tcl``). The ECO
+       then sizes the column buffers on the extracted wires until no size
+       narrows the spread further (``eco.tcl``, *Bank clock balance*).
+     - ``make bank-clock-spread`` in ``make signoff`` at both
+       configurations, SS, TT and FF on the sign-off extraction
+   * - D2
+     - The derivative's committed bump sites were a copy of the three-way
+       die's (128 a net up to x = 390 um), so sign-off's IR run would feed
+       no supply to the east 47 um and north 23.5 um of the 441 x 220.5 um
+       die.
+     - minor
+     - The sites are written by the derivative's own floorplan
+       (243 a net) and committed from it.
+     - ``rebuilt`` and ``ir`` of the derivative top's sign-off run
+   * - D3
+     - The plan's chain table gave only the three-way chain length, 221
+       flops a chain.
+     - minor
+     - The table gives 1,674 flops a bank and 279 a chain at four ways.
+     - bank floorplan check (six chains of 279 flops); scan shift
+       simulation at both configurations
+   * - D4
+     - At the derivative's bank placement the worst setup path after the
+       allocation cone is ``scan_en`` into an entry flop's scan enable,
+       -1.1 ps behind a BUFx2 that drives 15 pins at 88 ps slew. At three
+       ways this group was already the bank's least setup (+8.6 ps).
+     - minor
+     - None in the plan. The bank's repair after the tree met it, and the
+       derivative bank's sign-off layout keeps +17.9 ps on the test controls
+       at SS (+8.6 ps at three ways), so the split stays as it is.
+     - derivative bank sign-off run; ``make bank-side WAYS=4``

@@ -6,12 +6,13 @@ set units [$block getDbUnitsPerMicron]
 
 # BANK CLOCK TRUNK
 # The eight bank clock pins face the spine in four columns, south and north.
-# A buffer at the clock port drives the root buffer in the middle of the
-# spine, which drives one buffer between each pair of columns. Each of those
-# drives one buffer per column on the spine's centre line, and that one the
-# column's two pins. A buffer that would fall on the keep-out goes below it,
-# beside the south row. One buffer driving four pins gave them 125 to 140 ps
-# of slew.
+# A buffer at the clock port drives the root buffer in the middle channel,
+# which drives one buffer in the channel between each pair of columns. Each
+# of those drives a buffer straight below it in the spine, which drives one
+# buffer per column, and that one the column's two pins. One buffer driving
+# four pins gave them 125 to 140 ps of slew. With the drop to the spine and
+# both columns on one buffer, the west columns' buffers saw 85 to 95 ps of
+# slew and the east ones 63 ps.
 set bank_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -22,19 +23,57 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -real -unique [lmap pin $bank_pins {lindex $pin 0}]]
 set rows [lsort -real -unique [lmap pin $bank_pins {lindex $pin 1}]]
-set spine_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2.0}]
 set ::trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+
+# COLUMN LINE
+# The column buffers stand on one horizontal line in the spine that clears
+# every placement blockage across the columns by TOP_TRUNK_CLEARANCE, as near
+# the spine's centre as the blockages allow, so that the column whose pins
+# face the keep-out has its buffer where the others have theirs.
+set clearance $::env(TOP_TRUNK_CLEARANCE)
+set west_end [expr {[lindex $columns 0] - $clearance}]
+set east_end [expr {[lindex $columns end] + $clearance}]
+set spine_low [expr {[lindex $rows 0] + $clearance}]
+set spine_high [expr {[lindex $rows end] - $clearance}]
+set spans {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] / double($units) > $west_end && [$box xMin] / double($units) < $east_end} {
+    lappend spans [list [expr {[$box yMin] / double($units) - $clearance}] \
+      [expr {[$box yMax] / double($units) + $clearance}]]
+  }
+}
+set centre [expr {([lindex $rows 0] + [lindex $rows end]) / 2.0}]
+set candidates [list [list 0.0 $centre]]
+foreach span $spans {
+  foreach y $span {
+    lappend candidates [list [expr {abs($y - $centre)}] $y]
+  }
+}
+set column_y ""
+foreach candidate [lsort -real -index 0 $candidates] {
+  set y [lindex $candidate 1]
+  if {$y < $spine_low || $y > $spine_high} {
+    continue
+  }
+  set clear 1
+  foreach span $spans {
+    if {$y > [lindex $span 0] + 1e-6 && $y < [lindex $span 1] - 1e-6} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    set column_y $y
+    break
+  }
+}
+if {$column_y eq ""} {
+  utl::error FLW 969 "No line between the bank rows clears the placement blockages for the column buffers."
+}
 
 proc trunk_buffer {name x y input output} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {$x * $units > [$box xMin] - $units && $x * $units < [$box xMax] + $units
-        && $y * $units > [$box yMin] - $units && $y * $units < [$box yMax] + $units} {
-      set y [expr {[$box yMin] / double($units) - 3.0}]
-    }
-  }
   set inst [odb::dbInst_create $block $::trunk_master $name]
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
@@ -59,19 +98,56 @@ set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 set root_net [trunk_net clknet_trunk_root]
 trunk_buffer clk_trunk_port $port_x $port_y [$clock_port getNet] $root_net
 
+# ARMS OVER THE BANKS
+# The root and arm buffers stand in the channels between banks, halfway up
+# the bank row nearest the clock port, so that both arms between them cross a
+# bank on M6, the only layer left to them there. In the spine the west arm
+# crossed the keep-out on M6 and the east arm stayed on M4, and the west pins
+# came out 18 to 27 ps late on the extracted wires. With the buffers just
+# inside the row, the router still took both arms back into the spine.
+set near_row [lindex $rows 0]
+foreach row $rows {
+  if {abs($row - $port_y) < abs($near_row - $port_y)} {
+    set near_row $row
+  }
+}
+set macros {}
+foreach pin $bank_pins {
+  set box [[[lindex $pin 2] getInst] getBBox]
+  lappend macros $box
+  if {[lindex $pin 1] == $near_row} {
+    set arm_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+}
+proc check_channel {x y macros} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $macros {
+    if {$x * $units > [$box xMin] && $x * $units < [$box xMax] && $y * $units > [$box yMin] && $y * $units < [$box yMax]} {
+      utl::error FLW 971 [format "Trunk buffer at (%.2f, %.2f) um falls on a bank, not in a channel." $x $y]
+    }
+  }
+}
+
+utl::info FLW 970 [format "Column buffers on y = %.2f um at x = %s um, root and arm buffers on y = %.2f um." \
+  $column_y [join [lmap column $columns {format %.2f $column}] ", "] $arm_y]
+
 set root_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+check_channel $root_x $arm_y $macros
 set spine_net [trunk_net clknet_trunk_spine]
-trunk_buffer clk_trunk_root $root_x $spine_y $root_net $spine_net
+trunk_buffer clk_trunk_root $root_x $arm_y $root_net $spine_net
 
 set half [expr {[llength $columns] / 2}]
 foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
+  set side_x [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
+  check_channel $side_x $arm_y $macros
+  set drop_net [trunk_net clknet_trunk_${side}_drop]
+  trunk_buffer clk_trunk_${side}_arm $side_x $arm_y $spine_net $drop_net
   set side_net [trunk_net clknet_trunk_$side]
-  trunk_buffer clk_trunk_$side [expr {([lindex $group 0] + [lindex $group end]) / 2.0}] $spine_y \
-    $spine_net $side_net
+  trunk_buffer clk_trunk_$side $side_x $column_y $drop_net $side_net
   foreach column $group {
     set index [lsearch -exact $columns $column]
     set column_net [trunk_net clknet_trunk_column_$index]
-    trunk_buffer clk_trunk_column_$index $column $spine_y $side_net $column_net
+    trunk_buffer clk_trunk_column_$index $column $column_y $side_net $column_net
     foreach pin $bank_pins {
       if {[lindex $pin 0] == $column} {
         [lindex $pin 2] connect $column_net
@@ -79,6 +155,7 @@ foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $column
     }
   }
 }
+
 estimate_parasitics -placement
 
 # BANK OFFSET

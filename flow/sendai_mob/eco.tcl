@@ -92,6 +92,75 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# BANK CLOCK BALANCE
+# The trunk is placed on estimated wires, which cannot see its legs' layer
+# mix. On the extracted wires the column whose pins face the keep-out came
+# out 7 to 15 ps after the others. Each round tries every size on every
+# column buffer and keeps the one change that narrows the spread of the bank
+# clock pins most at the worse of the two corners, until no change gains
+# 0.5 ps. The resized buffers' nets are routed again.
+set column_sizes {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+set column_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_column_* [$inst getName]]} {
+    lappend column_buffers $inst
+  }
+}
+
+proc bank_pin_spread {columns} {
+  ::clock_arrival::measure clk
+  set worst 0.0
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach inst $columns {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set vertex [lindex [[get_pins [[$iterm getInst] getName]/clk] vertices] 0]
+          lappend arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+        }
+      }
+    }
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+  }
+  return $worst
+}
+
+set first_spread [bank_pin_spread $column_buffers]
+set spread $first_spread
+set resized {}
+while 1 {
+  set best ""
+  set best_spread [expr {$spread - 0.5}]
+  foreach inst $column_buffers {
+    set before [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(.+)$} $before -> flavor
+    foreach size $column_sizes {
+      set master ${size}_ASAP7_75t_$flavor
+      if {$master eq $before} {
+        continue
+      }
+      replace_cell [$inst getName] $master
+      set next [bank_pin_spread $column_buffers]
+      if {$next < $best_spread} {
+        set best [list $inst $master]
+        set best_spread $next
+      }
+    }
+    replace_cell [$inst getName] $before
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best inst master
+  replace_cell [$inst getName] $master
+  set spread $best_spread
+  lappend resized $inst
+  lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+}
+utl::info FLW 981 [format "%d column buffers resized took the bank clock pins from %.1f to %.1f ps apart: %s." \
+  [llength [lsort -unique $resized]] $first_spread $spread \
+  [join [lmap inst $column_buffers {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] ", "]]
+
 # CLOCK SLEW
 # Hold buffers legalized among a buffer's registers can leave some of them
 # far from it, over the 60 ps clock slew limit of the typical corner. Such a

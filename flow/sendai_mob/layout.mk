@@ -21,6 +21,10 @@ export CTS_BALANCE = pclk clk
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_BANK_OFFSET = 25
 
+# Distance in um that the line of column buffers keeps from any placement
+# blockage and from the bank pin rows.
+export TOP_TRUNK_CLEARANCE = 3
+
 # The tree stage stitches the chains again by clock leaf (scan_order.tcl).
 # Their new order goes to a file of its own, so that the placed netlist keeps
 # the stitcher's file and the later netlists this one.
