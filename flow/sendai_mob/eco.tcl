@@ -96,9 +96,11 @@ set_propagated_clock [all_clocks]
 # The trunk is placed on estimated wires, which cannot see its legs' layer
 # mix. On the extracted wires the column whose pins face the keep-out came
 # out 7 to 15 ps after the others. Each round tries every size on every
-# column buffer and keeps the one change that narrows the spread of the bank
-# clock pins most at the worse of the two corners, until no change gains
-# 0.5 ps. The resized buffers' nets are routed again.
+# column buffer and keeps the one change that brings the bank clock pins
+# nearest the latest one, by the sum of squares over both corners, until no
+# change gains 1 ps². The spread alone would stall where two columns are
+# equally early, since delaying either one leaves the other. The resized
+# buffers' nets are routed again.
 set column_sizes {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set column_buffers {}
 foreach inst [$block getInsts] {
@@ -107,9 +109,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc bank_pin_spread {columns} {
+proc bank_pin_balance {columns} {
   ::clock_arrival::measure clk
-  set worst 0.0
+  set cost 0.0
+  set spread 0.0
   foreach corner {slow fast} {
     set arrivals {}
     foreach inst $columns {
@@ -120,17 +123,21 @@ proc bank_pin_spread {columns} {
         }
       }
     }
-    set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set spread [expr {max($spread, $latest - [tcl::mathfunc::min {*}$arrivals])}]
+    foreach arrival $arrivals {
+      set cost [expr {$cost + ($latest - $arrival) ** 2}]
+    }
   }
-  return $worst
+  return [list $cost $spread]
 }
 
-set first_spread [bank_pin_spread $column_buffers]
+lassign [bank_pin_balance $column_buffers] cost first_spread
 set spread $first_spread
 set resized {}
 while 1 {
   set best ""
-  set best_spread [expr {$spread - 0.5}]
+  set best_cost [expr {$cost - 1.0}]
   foreach inst $column_buffers {
     set before [[$inst getMaster] getName]
     regexp {_ASAP7_75t_(.+)$} $before -> flavor
@@ -140,10 +147,10 @@ while 1 {
         continue
       }
       replace_cell [$inst getName] $master
-      set next [bank_pin_spread $column_buffers]
-      if {$next < $best_spread} {
-        set best [list $inst $master]
-        set best_spread $next
+      lassign [bank_pin_balance $column_buffers] next next_spread
+      if {$next < $best_cost} {
+        set best [list $inst $master $next_spread]
+        set best_cost $next
       }
     }
     replace_cell [$inst getName] $before
@@ -151,9 +158,9 @@ while 1 {
   if {$best eq ""} {
     break
   }
-  lassign $best inst master
+  lassign $best inst master spread
   replace_cell [$inst getName] $master
-  set spread $best_spread
+  set cost $best_cost
   lappend resized $inst
   lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
 }
