@@ -301,3 +301,65 @@ and more into every bank at the fast corner in ``shift``), left the records
 miss as it was, and gave the top's input ports -0.1 ps of hold on
 ``ret_data[15]`` at the fast corner in ``shift``, against +1.5 ps at the
 top's sign-off.
+
+Four-way derivative
+-------------------
+
+The derivative's banks are 95.04 x 78.03 um and its die 441 x 220.5 um, so
+the spine paths are about 11% longer, and the bank's allocation and lookup
+grow with the fourth way. We measured both sides of every group on the
+first four-way layouts (bank of 427fecc, top of 73db9ba) with the same
+table, and compared them with the three-way build of the same scripts.
+The top's side is the budget less the flat margin of the worst port over
+the eight banks, and the bank's side is the bank's share less the 33 ps
+uncertainty and the bank's own slack (``make bank-side``), in ``func`` at
+SS, in ps:
+
+============ ========= ====== ============== ============== ============== ==============
+group        direction budget top's side,    top's side,    bank's side,   bank's side,
+                       (top)  three ways     four ways      three ways     four ways
+============ ========= ====== ============== ============== ============== ==============
+records      input     722    605.6          668.8          152.5          146.8
+replies      output    850    785.5          657.8          124.7          151.1
+invalidation input     722    565.2          643.2          145.1          148.1
+marks        output    820    692.0          680.9          208.1          192.3
+releases     input     850    587.5          678.7          139.7          158.8
+reset        input     722    460.0          469.1          203.9          202.2
+test         input     722    held           held           347.4          338.1
+scan_in      input     900    803.6          862.6          136.1          138.7
+scan_out     output    722    646.6          594.4          165.9          187.2
+============ ========= ====== ============== ============== ============== ==============
+
+The bank's side changes little with the fourth way, because every port is
+registered at the pin and the deeper allocation and lookup lie inside the
+bank. The top's side of the records, the invalidations and the releases
+grows with the die by 63 to 91 ps, and the other groups move with where the
+placement put their spine logic. Every group keeps its share at both
+configurations, the least being 37.4 ps on the top's side (chain inputs at
+four ways, a share that only has to be met) and 17.9 ps on the bank's side
+(test controls at four ways), so the split stays as it is and one table
+serves both.
+
+At four ways every group keeps its budget on the top's side in all eight
+banks, both modes and both corners. The least hold margins are 16.6 ps
+(``scan_out``, ``shift``, FF) and 28.0 ps in ``func``, and every bank keeps
++10.7 ps of setup and +13.8 ps of hold inside. The bank's side at four
+ways, from its sign-off layout:
+
+============ ========= ============== ============== ============== ==============
+group        direction setup, SS (ps) hold, SS (ps)  setup, FF (ps) hold, FF (ps)
+============ ========= ============== ============== ============== ==============
+records      input     +209.2         +27.7          +282.7         +14.3
+replies      output    +76.9          +82.7          +151.2         +30.3
+invalidation input     +207.9         +33.7          +280.4         +16.6
+marks        output    +65.7          +77.4          +161.2         +27.2
+releases     input     +69.2          +36.7          +150.5         +17.5
+reset        input     +153.8         +67.0          +245.3         +33.2
+test         input     +17.9          +39.0          +119.4         +28.3
+scan_in      input     +39.3          +20.4          +108.3         +13.8
+scan_out     output    +168.8         +57.6          +259.5         +18.2
+============ ========= ============== ============== ============== ==============
+
+Flat timing of the four-way layouts fails on one point outside the budgets:
+three hold paths inside the top miss by up to 6.4 ps at FF, the same paths
+that fail the top's own sign-off (``runs/sendai_mob_w4.rst``).

@@ -4,6 +4,7 @@
 # Inputs default to the sign-off outputs. FLAT_SOURCE=flow takes the flow's
 # results instead, whose single SPEF serves both corners.
 FLAT_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+include flow/config.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_WORK = build/flat_timing$(CONFIG_SUFFIX)
 FLAT_REPORT = $(FLAT_WORK)/flat_timing.rpt

@@ -50,6 +50,15 @@ top, ECO margin 20 ps    8f08357 routed, ECO  -37.8    --       --        0     
 top, ECO cell list       978f7e4 routed, ECO  -44.3    --       --        0        not run 489 hold cells; slew 326 ps; FAIL
 top, ECO reads the SDC   5e025ab routed, ECO  +2.9     0        +8.3      0        0       1,771 um2 cells; IR 1.41%; PASS
 flat timing, budgets     5e025ab flat         +2.9     0        +8.3      --       --      passes, the top's side included
+ECO setup by Vt swap     6412fbe ECO trial    +15.0    0        +8.3      --       not run 5e025ab copy, before routing
+bank, WAYS 4             427fecc placed       -1.2     -8.2     +11.5     not run  not run 52.9% of core
+bank, WAYS 4             427fecc routed       +10.1    0        +13.8     0        0       3,485 um2 cells; IR 0.27%; PASS
+bank, WAYS 3, rebuilt    427fecc routed       +8.6     0        +10.6     0        0       netlist equal to 80ce474's; PASS
+top, WAYS 4              73db9ba tree         -44.8    --       +15.0     not run  not run 907 hold cells (flow figures)
+top, WAYS 3, new trunk   73db9ba routed, ECO  +24.9    0        +10.2     0        0       1,771 um2 cells; IR 1.41%; PASS
+top, WAYS 4              73db9ba routed, ECO  +12.4    0        -6.4      0        68      1,816 um2 cells; IR 1.52%; FAIL
+flat timing, WAYS 3      73db9ba flat         +15.5    0        +10.2     --       --      passes; bank pins 7.6 ps apart
+flat timing, WAYS 4      73db9ba flat         +10.7    0        -6.4      --       --      3 top hold paths; budgets kept
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -88,6 +97,11 @@ Records
   endpoint by endpoint, and the 15 ps margin.
 * ``sendai_mob_release_1_1.rst``: the builds of release 1.1, bank trunk,
   chains by leaf, split budgets and the top built against budget views.
+* ``sendai_mob_setup_trace.rst``: the thin setup path of the 1.1 top traced
+  stage by stage, and setup repair on extracted wires in the ECO.
+* ``sendai_mob_bank_trunk.rst``: the bank clock trunk built and balanced for
+  the extracted wires, and the spread check.
+* ``sendai_mob_w4.rst``: the first builds of the four-way derivative.
 
 Release 1.1
 -----------

@@ -1,0 +1,144 @@
+Four-way derivative: first builds
+=================================
+
+The derivative sets ``WAYS`` = 4 through ``make WAYS=4`` (levels
+``mob_bank_w4`` and ``sendai_mob_w4``). Its bank was built once and its top
+twice, all from synthesis in the same build folder as the released
+configuration, which was rebuilt beside it with the same scripts.
+
+Bank (427fecc)
+--------------
+
+Synthesis gave 27,737 cells with 1,674 flops, the count of the first trial
+at four ways, and the outline was set from it (``doc/plan.rst``,
+*Four-way derivative*): core 93.96 x 76.41 um, die 95.04 x 78.03 um. The
+placed bank passed its floorplan check at 52.9% utilization, with the four
+SRAMs two a side facing the logic, 298 pins on the north edge and six chains
+of 279 flops. At placement the worst setup was -1.2 ps on the allocation
+cone (28 cells deep) and -1.1 ps on ``scan_en`` into the entry flops' scan
+enables; the tree stage's repair met both.
+
+Detailed routing stalled at 20 violations for two iterations, M3 spacing to
+the supply vias and an M2 short on a clock net of the entries::
+
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The sixth iteration cleared them, at 23 GB, and routing took 55 minutes
+(3,303 s) against about 35 for the three-way bank beside the same load.
+
+``signoff run signoff/mob_bank_w4.toml --record`` gave ``SIGNOFF PASS``:
+
+==================== ============== ==============
+figure               three ways     four ways
+==================== ============== ==============
+setup, SS            +8.6 ps        +10.1 ps
+hold, FF             +10.6 ps       +13.8 ps
+placed cells         20,010         26,850
+cell area            2,620.5 um²    3,485.0 um²
+utilization          53.7%          54.6%
+power, workload, TT  16.72 mW       22.01 mW
+IR drop              0.27%          0.27%
+clock slew, TT       42.1 ps        33.3 ps
+DRC                  0 (36 of 80    0 (36 of 80
+                     windows)       windows)
+==================== ============== ==============
+
+Its worst setup path is the allocation, ``rec_set_q[6]`` into
+``u_entries/g_set[31].g_way[2].entry_index[3]``. ``make bank-side WAYS=4``
+gives the test controls +17.9 ps at SS (+8.6 ps at three ways) and every
+group positive at both corners (``doc/budgets.rst``).
+
+Top (73db9ba)
+-------------
+
+Synthesis gave 11,867 cells beside the eight banks. The floorplan derived
+the die of 441 x 220.5 um from the bank's abstract, and the top's floorplan
+check passed: keep-out and halo over column 1, gaps of 9.984 to 10.032 um,
+the north row 0.195 um above the halo, 727 pins on their edges. The bump
+sites, 243 a net, were written by the floorplan and committed.
+
+A first build with the 1.1 trunk reached its ECO and stopped there when
+``eco.tcl`` was edited during the run: ORFS reads the script as it goes, and
+the session ended on a line that the edit had moved. It was not used. The
+second build used the new trunk (``runs/sendai_mob_bank_trunk.rst``):
+
+* tree stage: 3 delay buffers put the banks 26.4 ps (fast) and 55.3 ps
+  (slow) ahead of the top's mean, with 907 hold cells (input ports 794), a
+  worst setup of -44.8 ps on a scan path before repair, and +10.2 ps at
+  global route;
+* ECO: the column buffers were sized to BUFx24, BUFx12f, BUFx10 and BUFx8,
+  which took the bank clock pins from 11.6 to 5.4 ps apart on the ECO's
+  extraction; two cells swapped to SLVT for setup, 15 hold cells.
+
+``signoff run signoff/sendai_mob_w4.toml --record`` failed on two checks:
+
+::
+
+    fail hold/func/FF: -0.006374 ns (at least 0), u_retire_check.index_c1[5]_reg/QN to u_replay.index_q[5]_reg/D; 3 of 4719 endpoints miss
+    fail rule/M5.AUX.3: 68 of 'M5 may not bend' at (209.17, 210.95) in sendai_mob, ...
+
+Hold. The ECO moved five registers of ``u_replay`` that stood 68.7 ps of
+slew from their leaf buffer onto a buffer of their own
+(``eco_clock_clkbuf_4_13__f_u_replay.group_clock7345``, BUFx4), which puts
+them 41.6 ps after the leaf. The ECO's hold repair saw the new net through an
+estimated load only, and sign-off found the three paths into them from
+``u_retire_check`` 6.4 ps short. The three-way top's ECO did the same to four
+registers of that group and kept +10.2 ps. A second ECO round on the routed
+ECO layout, with the wires extracted again, is the planned fix.
+
+DRC. The markers stand at x = 209.165 um, the east edge of a VDD strap of
+bank 1 and bank 5 (bank x = 88.70 um), over the SRAMs of ways 3 and 1. The
+four-way bank's east SRAMs start at x = 88.42 um, so the strap pair at
+88.18 to 88.69 um crosses the SRAM's supply bars at the macro's west edge.
+There ``sram_vias.tcl`` centres its 0.216 um via on the crossing, which is
+narrower than the strap, and 22 of the bank's 198 SRAM vias end 0.023 um
+past the strap's east edge. All 132 of the three-way bank's vias lie inside
+their straps. The bank's own sign-off sampled 36 of its 80 windows and none
+of these. The fix belongs to the bank: place the east SRAMs so that no strap
+crosses a macro edge, or centre each via on its strap, and fail the stage
+when a via leaves its strap.
+
+Everything else passed: lock, design, bench, coverage, mutants, gatesim,
+equivalence, crossings, SDC, electrical, placement, grid, routing, LVS,
+IR drop (1.52%), power (185.2 mW), levels and goals.
+
+==================== ============== ==============
+figure (top)         three ways     four ways
+==================== ============== ==============
+setup, SS            +24.9 ps       +12.4 ps
+hold, FF             +10.2 ps       -6.4 ps
+placed cells         14,085         14,530
+cell area            1,771.1 um²    1,815.7 um²
+power, workload, TT  142.5 mW       185.2 mW
+IR drop              1.41%          1.52%
+clock slew, TT       57.9 ps        42.9 ps
+DRC                  0 (160 of 800  68 (207 of 1,035
+                     windows)       windows)
+hold cells, tree     893            907
+==================== ============== ==============
+
+The scan shift simulation passes through the bank's 6 and the top's 54
+chains and the four-state reset simulation passes at four ways.
+
+The own scripts on the same layouts (``make WAYS=4 scan-shift-bank
+scan-shift-top reset-x flat-timing bank-clock-spread check-final
+check-targets``):
+
+* scan shift through 6 bank and 54 top chains, and the four-state reset
+  simulation, pass;
+* the bank clock pins lie 7.7, 6.3 and 5.6 ps apart at SS, TT and FF;
+* the floorplan checks of both routed databases and the target check pass
+  (SLVT 3.4% in the bank, 19.0% in the top, 4.4% over all levels; IR 0.27%
+  and 1.52%, 1.79% together);
+* flat timing passes in ``func`` and ``shift`` at the slow corner and fails
+  at the fast one on the same three hold endpoints of the top (-6.4 ps).
+  Every budget group keeps its share on the top's side in all eight banks,
+  both modes and both corners (least: ``scan_out`` hold +16.6 ps in
+  ``shift`` at FF, ``scan_in`` setup +37.4 ps and records setup +53.2 ps in
+  ``func`` at SS), and every bank keeps +10.7 ps of setup and +13.8 ps of
+  hold inside.
+
+Not run at four ways: the hand-off and ``signoff run --release``, which wait
+for a signed-off top.
