@@ -85,8 +85,14 @@ slew from their leaf buffer onto a buffer of their own
 them 41.6 ps after the leaf. The ECO's hold repair saw the new net through an
 estimated load only, and sign-off found the three paths into them from
 ``u_retire_check`` 6.4 ps short. The three-way top's ECO did the same to four
-registers of that group and kept +10.2 ps. A second ECO round on the routed
-ECO layout, with the wires extracted again, is the planned fix.
+registers of that group and kept +10.2 ps. A second ECO round, run by hand
+on the routed ECO layout with its wires extracted again, found six hold
+endpoints under its 10 ps margin and added four hold cells. Sign-off's slack
+check on the result (``--only slack,clocks,electrical``) gave hold +9.1 ps and
+setup +11.7 ps, and the clock and electrical checks passed. The second round
+re-sized two column buffers, which put the bank clock pins 6.2 ps apart on
+its own extraction. ``make top-eco`` now runs both rounds; the full sign-off
+of a top built that way has not been run.
 
 DRC. The markers stand at x = 209.165 um, the east edge of a VDD strap of
 bank 1 and bank 5 (bank x = 88.70 um), over the SRAMs of ways 3 and 1. The

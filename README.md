@@ -15,84 +15,117 @@ value-replay unit, the flush and an APB4 register port.
 
 Release 1.1 (tag `v1.1`, commit c9b23bb) is **signed off** at both levels
 (`SIGNOFF PASS`, also with `signoff run --release`) with every own script
-passing, flat timing included; it is described under Release. From release
-1.0 (tag `v1.0`, commit 7656ee1, still buildable) it changes the flow, not
-the RTL or the outline: the banks get a clock trunk of their own, the chains
-are stitched again by clock leaf after the tree, the bank port budgets are
-split per group and the top is built against budget views of the bank, so
-that the top's side of every bank path meets its own share, and the ECO
-repairs slew, load and hold on the extracted wires. The top's hold cells at
-the tree stage fell from 3,152 to 893.
+passing, flat timing included; it is described under Release. Release 1.2 is
+in progress. It adds the four-way configuration that the specification plans
+(`WAYS` = 4, 32 SRAMs) as a derivative beside the released three-way design,
+rebuilds the bank clock trunk so that the bank clock pins meet within 10 ps
+on the extracted wires, and repairs setup on the extracted wires in the ECO.
+At 73db9ba the three-way design passes sign-off at both levels again with
+every own script, and the derivative's bank passes; the derivative's top is
+not signed off yet (see Status). Its routed top is pictured in
+`runs/sendai_mob_w4_routed.png`.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. Figures are those of release 1.1: the working
-build (bank of 80ce474, top of 5e025ab, `signoff run --record`) and the
-release run of `make signoff` on a clean checkout of c9b23bb, which gave the
-same figures, the same routed top netlist and the same flat timing report.
-Release 1.0's figures are under Release.
+model, so they are estimates. The three-way figures are those of the
+working build of 73db9ba (bank of 427fecc, whose netlist and views equal
+release 1.1's), the four-way figures those of the derivative's first build of
+the same commit. Each sign-off figure is from `signoff run --record` of that
+build. Release 1.1's figures are under Release.
 
-| target | specification | measured | commit, run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +2.9 ps, hold +8.3 ps (FF) | bank 80ce474, top 5e025ab (`signoff run --record`) |
-| scan shift at 100 MHz | no miss | bank: setup +3,259 ps, hold +10.6 ps; top: setup +5,272 ps, hold +8.3 ps | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners: every bank boundary meets, every port group of every bank keeps its budget on the top's side (least: scan_in hold +18.5 ps, records setup +84.4 ps), each bank keeps +15.5 ps setup and +11.5 ps hold inside | 5e025ab `make flat-timing` |
-| record throughput | 3,000 per kcycle | 3,000 | `signoff run` bench, both levels |
-| invalidation throughput | 1,000 per kcycle | 1,000 | as above |
-| retirement throughput | 4,000 per kcycle | 4,000 | as above |
-| record to reply | at most 5 cycles | 4 cycles, checked on every record | all bench runs |
-| invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
-| size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604), `WAYS` = 3, 24 SRAMs | 0a847d6 `make bank-synth top-synth` |
-| size, all levels routed | reported beside it | 174,163 (8 x 20,010 + 14,083), with tree, hold and repair buffers | 80ce474 and 5e025ab sign-off runs |
-| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um at 53.7% | RTL freeze at 0a847d6, `doc/plan.rst`; `goals` of both sign-off runs |
-| channels between banks | at most 12 um | 10 um | `make check-final` at 5e025ab |
-| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | `make check-final` at 5e025ab |
-| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | `make check-targets` at 5e025ab |
-| layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | floorplan checks; `routing` of both sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 80ce474; top 5e025ab |
-| clock slew at TT | at most 60 ps | bank 42.1 ps, top 38.6 ps | both sign-off runs |
-| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | bank 80ce474, top 5e025ab sign-off runs |
-| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | both sign-off runs |
-| RTL coverage of the bench | 90% of lines and branches | bank 100% / 100%, top 100% / 98.6% | `signoff run --only coverage` at both levels, in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | bank f120886 `signoff run signoff/mob_bank.toml --only bench,coverage,mutants`; top e70215b |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level | `make reset-x`, in CI and at 5e025ab |
-| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists at 5e025ab (top chains in their order after the tree); in CI on the placed ones |
-| top's hold cells at the tree stage (project target) | at most 1,200 | 893 (input ports 779, scan 74, top to top 8), from 3,152 at 7656ee1 | 6a3674a tree stage of the 5e025ab build, `make top-clock-report` (`runs/sendai_mob_release_1_1.rst`) |
-| hand-off views | every view reads back | 15 views read back | c9b23bb release run, `make handoff` (86 s); 7656ee1 in `runs/handoff.rst` |
+| target | specification | three ways, 24 SRAMs | four ways, 32 SRAMs | run |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +24.9 ps, hold +10.2 ps (FF) | bank: setup +10.1 ps, hold +13.8 ps; top: setup +12.4 ps, **hold -6.4 ps** (FF, 3 endpoints) | both levels' sign-off runs |
+| scan shift at 100 MHz | no miss | passes at both levels | passes at both levels | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | every group within its budget on the top's side (least: scan_out hold +16.6 ps, scan_in setup +37.4 ps); inside every bank +10.7 ps setup, +13.8 ps hold; **fails at FF** on the top's own 3 hold endpoints | `make flat-timing` at 73db9ba (`WAYS=4` for the derivative) |
+| bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 7.7 / 6.3 / 5.6 ps | `make bank-clock-spread` at 73db9ba |
+| record throughput | 3,000 per kcycle | 3,000 | 3,000 | `signoff run` bench, both levels |
+| invalidation throughput | 1,000 per kcycle | 1,000 | 1,000 | as above |
+| retirement throughput | 4,000 per kcycle | 4,000 | 4,000 | as above |
+| record to reply | at most 5 cycles | 4 cycles, checked on every record | 4 cycles | all bench runs |
+| invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
+| size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604) | 233,763 (8 x 27,737 + 11,867), 39,763 over the estimate | `make bank-synth top-synth` (0a847d6; 427fecc and 73db9ba with `WAYS=4`) |
+| size, all levels routed | reported beside it | 174,165 (8 x 20,010 + 14,085) | 229,330 (8 x 26,850 + 14,530) | sign-off runs at 73db9ba |
+| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um | 441 x 220.5 um (97,240.5 um²); bank 95.04 x 78.03 um | `doc/plan.rst`; `goals` of every sign-off run |
+| channels between banks | at most 12 um | 10 um | 9.984 to 10.032 um | `make check-final` |
+| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | in place | `make check-final` |
+| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | bank 3.4%, top 19.0%, all levels 4.4% | `make check-targets` |
+| layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | as specified | floorplan checks; `routing` of the sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 0.27%, top 1.52% (1.79% together) | sign-off runs; `make check-targets` |
+| clock slew at TT | at most 60 ps | bank 42.1 ps, top 57.9 ps | bank 33.3 ps, top 42.9 ps | sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | LVS clean; **68 M5.AUX.3 markers** on the bank's straps over the SRAMs, seen in the top's sampled windows (bank's own run: 0 in 36 of 80) | sign-off runs |
+| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | top 185.2 mW, bank 22.01 mW | sign-off runs |
+| RTL coverage of the bench | 90% of lines and branches | 100% / 100% at both levels | 100% / 100% at both levels | `signoff run --only coverage`, in CI for three ways |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 and 20, top 30 and 20 | bank 30 and 20, top 30 and 19 | sign-off runs |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level | none at either level | `make reset-x`, in CI at both configurations |
+| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists |
+| top's hold cells at the tree stage (project target) | at most 1,200 | 893 | 907 | flow logs; `make top-clock-report WAYS=4` |
+| hand-off views | every view reads back | 15 views (c9b23bb release run) | not run | `make handoff` |
 
 ## Status
 
 Done: the interface specification and the plan (`doc/`), the review table,
 two Murphi protocol models (`make model`), the RTL of both levels (frozen at
-0a847d6), the self-checking testbench with its reference model, constraints
-by mode, the flow of both levels to GDS with its floorplan, pin,
-power-grid, scan, clock-tree, routing and ECO scripts, and the hand-off:
-views (`make handoff`), bank port budgets (`doc/budgets.rst`), generated pin
-tables (`doc/pins_*.csv`, `make pin-order`) and integration notes
-(`doc/integration.rst`). `signoff/pending` is empty.
+0a847d6; `WAYS` since taken from the define `MOB_WAYS`), the self-checking
+testbench with its reference model, constraints by mode, the flow of both
+levels to GDS with its floorplan, pin, power-grid, scan, clock-tree, routing
+and ECO scripts, and the hand-off: views (`make handoff`), bank port budgets
+(`doc/budgets.rst`), generated pin tables (`doc/pins_*.csv`,
+`make pin-order`) and integration notes (`doc/integration.rst`).
+
+Both configurations build from one Makefile: `make ... WAYS=4` builds and
+checks the derivative (levels `mob_bank_w4` and `sendai_mob_w4`, build
+folders and reports with the suffix `_w4`). Since release 1.1:
+
+- The bank clock trunk is built so that its arms see the same wires, and the
+  ECO sizes its column buffers on the extracted wires. The bank clock pins
+  now meet within 7.6 ps at SS (26.6 ps in 1.1), reported by
+  `make bank-clock-spread` in `make signoff` (run record *Bank clock trunk on
+  extracted wires*).
+- The thin setup path of 1.1 (+2.9 ps, `flush_count[4]` to
+  `u_flush.range_end[8]_reg`) was traced stage by stage: the last setup
+  repair ran on global-route estimates. The ECO now repairs setup on the
+  extracted wires by threshold-voltage swap, and the three-way top's worst
+  setup is +24.9 ps (run record *Thin setup path of the top*).
+- The insertion-delay table of `doc/integration.rst` gives TT beside SS and
+  FF, at both configurations.
+- The derivative's plan was reviewed case by case (rows D1 to D4 of
+  `doc/design_review.rst`), and every test of the bench runs at both
+  configurations.
 
 Open:
 
-- The top's worst setup is +2.9 ps at the slow corner, on a path of the top
-  alone from the input port `flush_count[4]` (610 ps of input budget) to
-  `u_flush.range_end[8]_reg`; in 9014cbd it was +26.3 ps, and why it lost
-  slack was not traced.
-- The banks stand 35 to 63 ps ahead of the top's mean at the slow corner,
-  the east columns about 20 ps further than the west ones. On the extracted
-  top the spine net of the trunk reaches its west buffer 16.8 ps after its
-  east one (SS), and the west bank pins see 188.6 to 197.0 ps against 169.0
-  to 170.8 ps in the east; the west arm passes the keep-out, which bars M1
-  to M4. The tree stage's estimate saw the pins within 6 ps. Every budget
-  holds with the spread; balancing the two arms on extracted wires is left
-  for a later build.
-- The typical corner is not in the insertion-delay table of
-  `doc/integration.rst`.
+- **The derivative's top is not signed off** (`signoff/pending`, run record
+  *Four-way derivative: first builds*). At 73db9ba its sign-off fails on
+  three hold endpoints inside the top (-6.4 ps at FF), behind a clock buffer
+  that the ECO gave five far registers of the replay group, and on 68 DRC
+  markers (M5.AUX.3) where 22 of the four-way bank's SRAM supply vias stood
+  23 nm past their strap. bf2d59e drops those vias and stops the bank's
+  floorplan stage if any via leaves its strap, and the ECO now runs a second
+  round on its own extracted wires, which on that layout gave hold +9.1 ps
+  in sign-off's slack check. Neither is in a fully signed-off build yet, and
+  the three-way design must be built and signed off again with them.
+- Release 1.2 (`make signoff` and `make handoff` for both configurations on
+  a clean checkout, `signoff run --release` at all four levels, tag `v1.2`)
+  is not made.
+- At four ways the banks stand 20 to 22 ps further ahead of the top's mean on
+  the extracted wires than the tree stage planned (77.5 ps at SS, 46.8 ps at
+  FF); every budget group still keeps its share. The cause was not traced.
+- The three-way top's worst clock slew at TT is 57.9 ps against the 60 ps
+  limit, on a register of the replay group behind a buffer that the ECO gave
+  it.
+- One control mutant of the derivative's top survives (19 of 20 caught, the
+  bar is 14): the APB reset synchronizer's second stage stuck at 1, which no
+  legal port sequence shows, because the APB logic clears itself within the
+  minimum reset length. At four ways the random traffic refuses fewer records
+  for full sets than at three (1,884 against 2,660 in `test=random`), since
+  its hot sets are not scaled with `WAYS`.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
-  corner, so each level has one SPEF.
+  corner, so each level has one SPEF. The DRC deck samples windows.
 - Points for chip integration are listed in `doc/integration.rst`.
 
-No `tool:` row stands: the sign-off command served both levels.
+No `tool:` row stands: the sign-off command served every level.
 
 ## Tools
 
@@ -107,7 +140,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the bank's flow through placement with its placement and floorplan
+levels, `signoff run --only lock,design,bench` at both levels of the
+four-way derivative and its four-state reset simulation, the bank's flow through placement with its placement and floorplan
 checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
@@ -119,10 +153,15 @@ it, and one on cd3c9ff, with nothing beside it, in 17 minutes 8 seconds
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
-simulation, flat timing (`make flat-timing`), the floorplan checks on the
-routed databases (`make check-final`) and the target check
-(`make check-targets`). From a clean checkout of c9b23bb it took 1 hour
-30 minutes (5,400 s) on this machine. `make handoff` then writes the
+simulation, flat timing (`make flat-timing`), the bank clock spread on the
+extracted top (`make bank-clock-spread`), the floorplan checks on the routed
+databases (`make check-final`) and the target check (`make check-targets`).
+`make signoff WAYS=4` does the same for the derivative. From a clean
+checkout of c9b23bb the three-way run took 1 hour 30 minutes (5,400 s) on
+this machine. Built beside the three-way design in one build folder, the
+derivative's bank took about 85 minutes from synthesis to its views (55 of
+them in detailed routing), and its top 7 minutes to placement and about 50
+from the tree stage to its ECO layout. `make handoff` then writes the
 hand-off views to `build/handoff/` and reads each one back, in 86 s. `make pictures` writes the
 committed layout pictures from the final databases.
 
