@@ -65,9 +65,11 @@ The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
 the bank's port budget. It was kept only in a scratch folder and decided the
 soft blockages over the bank rows (``sendai_mob_place_spine.rst``).
 
-CI: ``.ci/run`` on a clean clone of c9b23bb, with an empty HOME and
-``CI=true``, passed in 1,157 s beside a layout build, and on cd3c9ff alone in
-1,028 s (6a3674a: 1,114 s; 9014cbd: 1,105 s; bf7fe9b: 925 s). Every check that
+CI: ``.ci/run`` on a clean clone of 9d0efd6, with an empty HOME and
+``CI=true``, passed in 1,141 s beside a layout build, with the derivative's
+lock, design, bench and reset simulation added (73db9ba: 1,254 s; c9b23bb:
+1,157 s; cd3c9ff alone: 1,028 s; 6a3674a: 1,114 s; 9014cbd: 1,105 s;
+bf7fe9b: 925 s). Every check that
 ``make ci`` ran before still runs.
 
 Records

@@ -6,8 +6,8 @@ recorded in a line-indexed table until it retires. An invalidation or eviction
 from the L2 agent that hits a recorded line marks the load, and at retirement a
 marked load is read again through the L1D and its data compared; a mismatch
 raises a squash. The table is split into eight banks by PA[8:6]. Each bank is
-the hardened partition `mob_bank` (32 sets of `WAYS` = 3 entries, one
-32x46 two-port SRAM per way), placed eight times under the top `sendai_mob`,
+the hardened partition `mob_bank` (32 sets of `WAYS` = 3 entries, or 4 in
+the derivative, one 32x46 two-port SRAM per way), placed eight times under the top `sendai_mob`,
 which holds the intake, the 256-bit conflict vector, the retirement check, the
 value-replay unit, the flush and an APB4 register port.
 
@@ -141,15 +141,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, `signoff run --only lock,design,bench` at both levels of the
-four-way derivative and its four-state reset simulation, the bank's flow through placement with its placement and floorplan
-checks, the top's flow through placement (from the placed bank's views) with
+four-way derivative and its four-state reset simulation, the bank's flow
+through placement with its placement and floorplan checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-A rehearsal on a clean clone of c9b23bb, with an empty HOME and CI=true,
-passed in 19 minutes 17 seconds (1,157 s), while a layout build ran beside
-it, and one on cd3c9ff, with nothing beside it, in 17 minutes 8 seconds
-(1,028 s).
+Rehearsals on clean clones with an empty HOME and CI=true passed on
+9d0efd6 in 19 minutes 1 second (1,141 s) and on 73db9ba in 20 minutes
+54 seconds (1,254 s), both beside layout builds, and on cd3c9ff, with
+nothing beside it, in 17 minutes 8 seconds (1,028 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
@@ -162,8 +162,9 @@ this machine. Built beside the three-way design in one build folder, the
 derivative's bank took about 85 minutes from synthesis to its views (55 of
 them in detailed routing), and its top 7 minutes to placement and about 50
 from the tree stage to its ECO layout. `make handoff` then writes the
-hand-off views to `build/handoff/` and reads each one back, in 86 s. `make pictures` writes the
-committed layout pictures from the final databases.
+hand-off views to `build/handoff/` (`build/handoff_w4/` with `WAYS=4`) and
+reads each one back, in 86 s. `make pictures` writes the committed layout
+pictures from the final databases.
 
 ## Release
 
