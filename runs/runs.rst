@@ -59,6 +59,7 @@ top, WAYS 3, new trunk   73db9ba routed, ECO  +24.9    0        +10.2     0     
 top, WAYS 4              73db9ba routed, ECO  +12.4    0        -6.4      0        68      1,816 um2 cells; IR 1.52%; FAIL
 flat timing, WAYS 3      73db9ba flat         +15.5    0        +10.2     --       --      passes; bank pins 7.6 ps apart
 flat timing, WAYS 4      73db9ba flat         +10.7    0        -6.4      --       --      3 top hold paths; budgets kept
+bank, WAYS 4, via rule   bf2d59e routed       +8.5     0        +13.8     0        0       176 SRAM vias; IR 0.27%; PASS
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on

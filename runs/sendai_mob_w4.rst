@@ -146,5 +146,24 @@ check-targets``):
   ``func`` at SS), and every bank keeps +10.7 ps of setup and +13.8 ps of
   hold inside.
 
+Bank rebuilt with the via rule (bf2d59e)
+----------------------------------------
+
+The bank was built again from its floorplan with the rule of bf2d59e, which
+drops the via at a partial crossing and stops the stage if any via leaves
+its strap::
+
+    sram_vias: 176 SRAM supply vias swapped to sram_v4_216x72, 22 on partial crossings dropped
+
+Detailed routing ended with no violation, and ``signoff run
+signoff/mob_bank_w4.toml`` gave ``SIGNOFF PASS`` with the ``record`` check
+against the rows of the first build: setup +8.5 ps, hold +13.8 ps, IR drop
+0.27% with 22 vias fewer, 22.01 mW, DRC 0 in its 36 sampled windows. The
+three-way bank, built again with the same rule, kept all its 132 vias, and
+its netlist and timing views are byte-equal to those of release 1.1.
+
+The top has not yet been built on this bank, so the M5.AUX.3 markers are
+not yet shown gone in the top's sampled windows.
+
 Not run at four ways: the hand-off and ``signoff run --release``, which wait
 for a signed-off top.

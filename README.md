@@ -104,8 +104,11 @@ Open:
   23 nm past their strap. bf2d59e drops those vias and stops the bank's
   floorplan stage if any via leaves its strap, and the ECO now runs a second
   round on its own extracted wires, which on that layout gave hold +9.1 ps
-  in sign-off's slack check. Neither is in a fully signed-off build yet, and
-  the three-way design must be built and signed off again with them.
+  in sign-off's slack check. The derivative's bank rebuilt with bf2d59e
+  passes sign-off (setup +8.5 ps, hold +13.8 ps, IR 0.27%, 176 SRAM vias),
+  and the three-way bank rebuilt with it is byte-equal in netlist and views
+  to release 1.1's. Neither top has been built and signed off with both
+  changes yet.
 - Release 1.2 (`make signoff` and `make handoff` for both configurations on
   a clean checkout, `signoff run --release` at all four levels, tag `v1.2`)
   is not made.
