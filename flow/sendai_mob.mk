@@ -111,40 +111,29 @@ top-final: top-route bank-final
 	  $(TOP_LAYOUT_ORFS) do-finish do-gds
 
 # ECO
-# Two scripted rounds on the routed top (eco.tcl) for the last misses of its
+# A scripted round on the routed top (eco.tcl) for the last misses of its
 # sign-off run, written as the flow variant eco, whose report and GDS stages
-# then run as usual. Sign-off reads the variant's results. The second round
-# starts from the first one's routed result on its own extracted wires, since
-# the first sees what it adds only through estimates: in the four-way top of
-# 73db9ba, five registers that the first round moved onto a clock buffer of
-# their own left three hold paths 6.4 ps short at sign-off.
+# then run as usual. Sign-off reads the variant's results.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sendai_mob/eco
 TOP_ECO_INPUTS = $(TOP_KEYS)/final.key flow/sendai_mob/eco.tcl flow/sendai_mob/eco_extract.tcl \
   constraints/sendai_mob.flow.sdc constraints/sendai_mob.func.sdc
-.PHONY: top-eco top-eco-run top-eco-round
+.PHONY: top-eco top-eco-run
 
 top-eco: top-final
 	$(TOP_STAGE) $(TOP_KEYS)/eco.key $(TOP_ECO_RESULTS)/6_final.gds \
-	  '$(TOP_ECO_INPUTS)' '$(TOP_SETTINGS) rounds=2' \
+	  '$(TOP_ECO_INPUTS)' '$(TOP_SETTINGS)' \
 	  $(MAKE) --no-print-directory top-eco-run
 
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
-	$(MAKE) --no-print-directory top-eco-round
-	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_round1.odb
-	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
-	$(MAKE) --no-print-directory top-eco-round
-	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
-top-eco-round:
 	echo "# The ECO reads the flow's SDC after the extracted wires (flow/sendai_mob/eco.tcl)." \
 	  > $(TOP_ECO_RESULTS)/6_eco_start.sdc
 	EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_eco_start.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_eco_start.spef \
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_init -threads $(TOP_CORES) -exit flow/sendai_mob/eco_extract.tcl
 	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/sendai_mob/eco.tcl)
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Clock arrivals, tree shape and hold endpoints and buffers by path class on
 # the tree stage's database (scripts/clock_plan_report.tcl).

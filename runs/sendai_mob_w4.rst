@@ -91,8 +91,12 @@ endpoints under its 10 ps margin and added four hold cells. Sign-off's slack
 check on the result (``--only slack,clocks,electrical``) gave hold +9.1 ps and
 setup +11.7 ps, and the clock and electrical checks passed. The second round
 re-sized two column buffers, which put the bank clock pins 6.2 ps apart on
-its own extraction. ``make top-eco`` now runs both rounds; the full sign-off
-of a top built that way has not been run.
+its own extraction. Built into ``make top-eco`` (9d0efd6), the second
+round's detailed route on the three-way top stopped with
+``[ERROR DRT-1231] Pin u_replay.read_data_q[18]_reg/D does not have access
+point``, on a net that the round had not touched, so the change was taken out
+again and the derivative's hold miss stays open. Destroying the wires of
+such nets and routing again is the next attempt.
 
 DRC. The markers stand at x = 209.165 um, the east edge of a VDD strap of
 bank 1 and bank 5 (bank x = 88.70 um), over the SRAMs of ways 3 and 1. The

@@ -102,13 +102,15 @@ Open:
   that the ECO gave five far registers of the replay group, and on 68 DRC
   markers (M5.AUX.3) where 22 of the four-way bank's SRAM supply vias stood
   23 nm past their strap. bf2d59e drops those vias and stops the bank's
-  floorplan stage if any via leaves its strap, and the ECO now runs a second
-  round on its own extracted wires, which on that layout gave hold +9.1 ps
-  in sign-off's slack check. The derivative's bank rebuilt with bf2d59e
+  floorplan stage if any via leaves its strap. A second ECO round on the
+  first round's extracted wires, run by hand on that layout, gave hold
+  +9.1 ps in sign-off's slack check; built into `make top-eco` (9d0efd6), its
+  detailed route stopped on the three-way top with DRT-1231 (a pin without
+  access point, `u_replay.read_data_q[18]_reg/D`), so it was taken out again
+  and the hold miss stays open. The derivative's bank rebuilt with bf2d59e
   passes sign-off (setup +8.5 ps, hold +13.8 ps, IR 0.27%, 176 SRAM vias),
   and the three-way bank rebuilt with it is byte-equal in netlist and views
-  to release 1.1's. Neither top has been built and signed off with both
-  changes yet.
+  to release 1.1's. The derivative's top has not been built on it yet.
 - Release 1.2 (`make signoff` and `make handoff` for both configurations on
   a clean checkout, `signoff run --release` at all four levels, tag `v1.2`)
   is not made.
