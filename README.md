@@ -110,7 +110,8 @@ Open:
   and the hold miss stays open. The derivative's bank rebuilt with bf2d59e
   passes sign-off (setup +8.5 ps, hold +13.8 ps, IR 0.27%, 176 SRAM vias),
   and the three-way bank rebuilt with it is byte-equal in netlist and views
-  to release 1.1's. The derivative's top has not been built on it yet.
+  to release 1.1's. The derivative's top was routed on it, but its ECO and
+  sign-off were not run.
 - Release 1.2 (`make signoff` and `make handoff` for both configurations on
   a clean checkout, `signoff run --release` at all four levels, tag `v1.2`)
   is not made.
