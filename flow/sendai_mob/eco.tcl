@@ -176,9 +176,18 @@ utl::info FLW 981 [format "%d column buffers resized took the bank clock pins fr
 # Otherwise its buffer is swapped for the strongest of the tree, and where it
 # already is, a buffer of their own is placed among them. In 6a3674a one
 # port register got a buffer of its own and came out 74 ps after the mean,
-# over sign-off's port skew limit of 5% of the period. Slew is judged at the
-# slow corner, where it is larger than at the typical one, with 5 ps to spare.
-set slew_limit 55
+# over sign-off's port skew limit of 5% of the period.
+# Slew is judged at the slow corner against the typical corner's limit of
+# 60 ps itself: the slow corner's slew is the larger, by 1.43 times on the
+# ECO buffer of the 73db9ba three-way top (82.7 ps here, 57.9 ps at sign-off's
+# typical corner), so a register at 60 ps here stands near 42 ps at sign-off.
+# With 55 ps, the four-way top of bf2d59e got a buffer of its own for one
+# register at 55.5 ps, and a buffer so added puts its registers a stage later
+# on a net that this round sees only through an estimate (in the four-way top
+# of 73db9ba, five registers 41.6 ps later and hold -6.4 ps at sign-off).
+# The own buffer is the tree's strongest: a BUFx4 among the four registers of
+# the 73db9ba three-way top gave them 57.9 ps at sign-off's typical corner.
+set slew_limit 60
 set strongest BUFx12_ASAP7_75t_L
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -269,7 +278,7 @@ for {set round 1} {$round <= 2} {incr round} {
       set location [list [expr {$sum_x / [llength $pins] / double($units)}] \
         [expr {$sum_y / [llength $pins] / double($units)}]]
       set net [[$inst findITerm Y] getNet]
-      insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+      insert_buffer -load_pins $pins -buffer_cell $strongest -location $location \
         -buffer_name eco_clock_[$inst getName] -net_name eco_clock_net_[$inst getName]
       lappend touched $net
       foreach iterm [$net getITerms] {
