@@ -4,12 +4,15 @@ source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 # CELLS
-# load_design leaves every cell free. The flow's own list is set again, and
-# the two delay cells that hold repair may use after the tree: without it the
-# ECO of 6a3674a put 482 HB4xp67 of up to 234 ps on hold paths, and sign-off
-# then found setup -37.8 ps on scan_in[8] into bank 1 and 329 ps of slew.
+# load_design leaves every cell free. The flow's own list is set again:
+# without it the ECO of 6a3674a put 482 HB4xp67 of up to 234 ps on hold
+# paths, and sign-off then found setup -37.8 ps on scan_in[8] into bank 1 and
+# 329 ps of slew. The two delay cells that hold repair may use after the tree
+# are freed only for hold repair (section *Hold*): free during the slew
+# repair, they served it as buffers, and on the four-way top of e14893d an
+# HB1xp67 that it put halfway along a 316 um scan net drove 170 um to
+# u_inv_steer.line_q[18]_reg/SI at 336.3 ps of slew against 320 ps.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -391,6 +394,7 @@ report_worst_slack -max
 # routed again.
 set hold_margin 10
 set setup_margin 5
+unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 report_worst_slack -min
 report_worst_slack -max
 set before [dict create]
