@@ -41,35 +41,35 @@ sendai_mob,bench_records_per_kcycle,3000
 sendai_mob,bench_retirements_per_kcycle,4000
 sendai_mob,bench_workload_end_ns,1430
 sendai_mob,bench_workload_start_ns,318
-sendai_mob,cell_area_um2,1771.11
+sendai_mob,cell_area_um2,1771.09
 sendai_mob,core_area_um2,76276.4
 sendai_mob,die_area_um2,77618
 sendai_mob,excepted_endpoints,152
 sendai_mob,exceptions,14
-sendai_mob,hold_slack_ns,0.010221
+sendai_mob,hold_slack_ns,0.010202
 sendai_mob,max_delays_ns,11.111
 sendai_mob,period_ns,1.111
-sendai_mob,power_mw,142.479
+sendai_mob,power_mw,8.74806
 sendai_mob,setup_slack_ns,0.024901
 sendai_mob,synth_cells,11604
 sendai_mob,timed_endpoints,9804
-sendai_mob,wire_length_um,325357
+sendai_mob,wire_length_um,325356
 sendai_mob_w4,bench_cycles,1934
 sendai_mob_w4,bench_invalidations_per_kcycle,1000
 sendai_mob_w4,bench_records_per_kcycle,3000
 sendai_mob_w4,bench_retirements_per_kcycle,4000
 sendai_mob_w4,bench_workload_end_ns,1430
 sendai_mob_w4,bench_workload_start_ns,318
-sendai_mob_w4,cell_area_um2,1815.69
+sendai_mob_w4,cell_area_um2,1817.88
 sendai_mob_w4,core_area_um2,95729.5
 sendai_mob_w4,die_area_um2,97240.5
 sendai_mob_w4,excepted_endpoints,152
 sendai_mob_w4,exceptions,14
-sendai_mob_w4,hold_slack_ns,-0.006374
+sendai_mob_w4,hold_slack_ns,0.007243
 sendai_mob_w4,max_delays_ns,11.111
 sendai_mob_w4,period_ns,1.111
-sendai_mob_w4,power_mw,185.151
-sendai_mob_w4,setup_slack_ns,0.01242
+sendai_mob_w4,power_mw,185.117
+sendai_mob_w4,setup_slack_ns,0.027694
 sendai_mob_w4,synth_cells,11867
 sendai_mob_w4,timed_endpoints,9806
-sendai_mob_w4,wire_length_um,354097
+sendai_mob_w4,wire_length_um,353334
