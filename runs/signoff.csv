@@ -41,19 +41,19 @@ sendai_mob,bench_records_per_kcycle,3000
 sendai_mob,bench_retirements_per_kcycle,4000
 sendai_mob,bench_workload_end_ns,1430
 sendai_mob,bench_workload_start_ns,318
-sendai_mob,cell_area_um2,1771.09
+sendai_mob,cell_area_um2,1771.13
 sendai_mob,core_area_um2,76276.4
 sendai_mob,die_area_um2,77618
 sendai_mob,excepted_endpoints,152
 sendai_mob,exceptions,14
-sendai_mob,hold_slack_ns,0.010202
+sendai_mob,hold_slack_ns,0.010201
 sendai_mob,max_delays_ns,11.111
 sendai_mob,period_ns,1.111
-sendai_mob,power_mw,8.74806
-sendai_mob,setup_slack_ns,0.024901
+sendai_mob,power_mw,142.482
+sendai_mob,setup_slack_ns,0.024962
 sendai_mob,synth_cells,11604
 sendai_mob,timed_endpoints,9804
-sendai_mob,wire_length_um,325356
+sendai_mob,wire_length_um,325357
 sendai_mob_w4,bench_cycles,1934
 sendai_mob_w4,bench_invalidations_per_kcycle,1000
 sendai_mob_w4,bench_records_per_kcycle,3000
