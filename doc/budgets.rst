@@ -360,6 +360,14 @@ scan_in      input     +39.3          +20.4          +108.3         +13.8
 scan_out     output    +168.8         +57.6          +259.5         +18.2
 ============ ========= ============== ============== ============== ==============
 
-Flat timing of the four-way layouts fails on one point outside the budgets:
-three hold paths inside the top miss by up to 6.4 ps at FF, the same paths
-that fail the top's own sign-off (``runs/sendai_mob_w4.rst``).
+Flat timing of those first four-way layouts failed on one point outside
+the budgets: three hold paths inside the top missed by up to 6.4 ps at FF,
+the same paths that failed the top's own sign-off (``runs/sendai_mob_w4.rst``).
+
+In the release build of 5f4667d (bank of bf2d59e, top with the ECO of
+351723f) flat timing passes in both modes at both corners. Every group keeps
+its budget on the top's side in all eight banks, the least margins being
+``scan_out`` hold +23.8 ps (``shift``) and the replies' setup +42.8 ps
+(``func``, SS), and every bank keeps +9.4 ps of setup and +14.3 ps of hold
+inside. The bank's side above was not measured again on the bank of
+bf2d59e, whose own sign-off gives +8.5 ps of setup against +10.1 ps.

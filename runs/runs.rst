@@ -60,6 +60,14 @@ top, WAYS 4              73db9ba routed, ECO  +12.4    0        -6.4      0     
 flat timing, WAYS 3      73db9ba flat         +15.5    0        +10.2     --       --      passes; bank pins 7.6 ps apart
 flat timing, WAYS 4      73db9ba flat         +10.7    0        -6.4      --       --      3 top hold paths; budgets kept
 bank, WAYS 4, via rule   bf2d59e routed       +8.5     0        +13.8     0        0       176 SRAM vias; IR 0.27%; PASS
+bank, WAYS 3, via rule   bf2d59e routed       +8.6     0        +10.6     0        0       132 SRAM vias; IR 0.27%; PASS
+top, WAYS 3, 2nd round   f3b581e ECO trial    --       --       --        --       not run DRT-1231; 83 router violations
+top, WAYS 4, slew 60 ps  e14893d routed, ECO  +20.5    0        +7.2      0        0       slew 336.3 ps (HB1xp67); FAIL
+top, WAYS 3, slew 60 ps  e14893d routed, ECO  +24.9    0        +10.2     0        0       clock slew 39.5 ps; bank unjudged
+top, WAYS 4, HB for hold 351723f routed, ECO  +27.7    0        +7.2      0        0       1,818 um2 cells; IR 1.47%; PASS
+top, WAYS 3, HB for hold 351723f routed, ECO  +25.0    0        +10.2     0        0       1,771 um2 cells; IR 1.41%; PASS
+release 1.2, WAYS 3      5f4667d routed, ECO  +25.0    0        +10.2     0        0       clean checkout; PASS, --release
+release 1.2, WAYS 4      5f4667d routed, ECO  +27.7    0        +7.2      0        0       clean checkout; PASS, --release
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -104,7 +112,23 @@ Records
   stage by stage, and setup repair on extracted wires in the ECO.
 * ``sendai_mob_bank_trunk.rst``: the bank clock trunk built and balanced for
   the extracted wires, and the spread check.
-* ``sendai_mob_w4.rst``: the first builds of the four-way derivative.
+* ``sendai_mob_w4.rst``: the builds of the four-way derivative, and the ECO
+  changes that closed its top.
+* ``sendai_mob_release_1_2.rst``: release 1.2 from a clean checkout, both
+  configurations.
+
+Release 1.2
+-----------
+
+``make signoff`` and ``make signoff WAYS=4`` ran side by side on one clean
+checkout of 5f4667d with an empty build folder and the locked limits beside
+it, each followed by ``make handoff``, ``make handoff-fault`` and
+``signoff run --release`` at each level, each with its own ``--out``. Both
+configurations pass at all four levels; the times and the out-of-memory stop
+of the first four-way run are in ``sendai_mob_release_1_2.rst``.
+
+CI: ``.ci/run`` on a clean clone of 5f4667d, with an empty HOME and
+``CI=true``, passed in 1,231 s beside the release build.
 
 Release 1.1
 -----------

@@ -119,7 +119,14 @@ hold cells. On the sign-off extraction the banks' mean register arrival
 stands 29.4 ps (FF), 33.6 ps (TT) and 40.0 ps (SS) before the top's, against
 14 to 36 ps and 35 to 63 ps bank by bank in 1.1. The top's worst clock slew at TT is
 57.9 ps (38.6 ps in 1.1), at ``u_replay.index_q[1]_reg`` behind the ECO's
-own buffer for the replay group's far registers, not on the trunk.
+own buffer for the replay group's far registers, not on the trunk. With the
+tree's strongest buffer there (e14893d) it is 39.5 ps in release 1.2.
+
+In the release build of 5f4667d the spread check gives 7.6 / 4.1 / 5.8 ps
+(SS / TT / FF) at three ways, the same as above, and 5.0 / 4.1 / 3.6 ps at
+four ways (bank of bf2d59e), where the ECO sized the column buffers to
+BUFx16f, BUFx12f, BUFx8 and BUFx8 from 12.5 to 4.9 ps apart on its own
+extraction.
 
 Check
 -----

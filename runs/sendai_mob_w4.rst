@@ -2,9 +2,12 @@ Four-way derivative: first builds
 =================================
 
 The derivative sets ``WAYS`` = 4 through ``make WAYS=4`` (levels
-``mob_bank_w4`` and ``sendai_mob_w4``). Its bank was built once and its top
-twice, all from synthesis in the same build folder as the released
-configuration, which was rebuilt beside it with the same scripts.
+``mob_bank_w4`` and ``sendai_mob_w4``). Its bank was built twice (427fecc,
+bf2d59e) and its top three times (73db9ba on the first bank; e14893d and
+351723f on the second, which changed only the ECO), from synthesis in the
+same build folder as the released configuration, which was rebuilt beside
+it with the same scripts. Release 1.2 then built both configurations from a
+clean checkout (``sendai_mob_release_1_2.rst``).
 
 Bank (427fecc)
 --------------
@@ -166,8 +169,102 @@ against the rows of the first build: setup +8.5 ps, hold +13.8 ps, IR drop
 three-way bank, built again with the same rule, kept all its 132 vias, and
 its netlist and timing views are byte-equal to those of release 1.1.
 
-The top has not yet been built on this bank, so the M5.AUX.3 markers are
-not yet shown gone in the top's sampled windows.
+Top on the rebuilt bank (e14893d, 351723f)
+------------------------------------------
 
-Not run at four ways: the hand-off and ``signoff run --release``, which wait
-for a signed-off top.
+The derivative's top was built from synthesis on the bank of bf2d59e, with
+the ECO of f3b581e (one round). Two changes to the ECO followed from what
+its runs showed.
+
+Second ECO round, tried and dropped. The ECO was first run as two rounds,
+the second on the first round's routed result with its wires extracted
+again, with a recovery for DRT-1231: the route's log is kept
+(``tee -file``), the wires of the nets whose pins the router names are
+destroyed, and the route runs again. On the three-way top (round 2 started
+from the one-round ECO result of f3b581e) the first attempt stopped with
+DRT-1231 on ``u_replay.read_data_q[18]_reg/D`` as before; the recovery
+destroyed the wires of ``_02105_`` and routed again, but the route then
+stayed at 83 violations (73 metal spacing, mostly clock nets with a
+non-default rule against the M1 and M2 rails) from its 3rd to its 60th
+iteration, and ended with them. On the four-way top the two rounds routed
+clean. The second round is not used.
+
+Clock slew step (e14893d). On this top the first round gave one register
+of the replay group, at 55.5 ps of slew at the slow corner, a clock buffer
+of its own, the step that had left hold -6.4 ps at 73db9ba. The slow
+corner's clock slew is 1.43 times the typical corner's (82.7 ps against
+57.9 ps at sign-off on the ECO buffer of the 73db9ba three-way top), so the
+step now judges the slow corner against the typical corner's limit of 60 ps
+itself, and a buffer of their own is the tree's strongest (BUFx12) instead
+of a BUFx4.
+
+``signoff run signoff/sendai_mob_w4.toml --record`` on the top of e14893d
+(bank of bf2d59e) failed on one check:
+
+::
+
+    fail slew/func/SS: 2 pins over; worst u_inv_steer.line_q[18]_reg/SI 0.3363 ns (at most 0.32), wire7383/Y 0.3273 ns (at most 0.32)
+
+Hold passed at +7.2 ps (FF) and setup at +20.5 ps (SS), and DRC was clean
+in the 207 sampled windows, so the 68 M5.AUX.3 markers of 73db9ba are gone
+with the via rule of bf2d59e. The slew miss was the ECO's own: its slew and
+load repair, which runs on the extracted wires, had the delay cells
+HB1xp67 and HB2xp67 free (freed at the top of the script for hold repair),
+and put an HB1xp67 (``wire7383``) halfway along the 316 um scan net from
+``wire7155`` to ``u_inv_steer.line_q[18]_reg/SI``, to drive 170 um. The new
+net had no extracted wire, and the repair judged it on the wire load model
+(EST-0027). The ECO now frees the two delay cells only for hold repair
+(351723f). The three-way top's ECO of e14893d had put two HB1xp67 as wire
+buffers too (``wire6370``, ``wire6371``), which its sign-off let pass.
+
+With 351723f the ECO's slew and load repair found the same 13 slew misses
+on the extracted wires and mended them with 4 resized cells and 2 buffers
+(8 buffers before, 2 of them HB1xp67). ``signoff run
+signoff/sendai_mob_w4.toml --record`` on that top gave ``SIGNOFF PASS``:
+
+==================== ============== ============== ==============
+figure (top)         73db9ba        e14893d        351723f
+==================== ============== ============== ==============
+sign-off             FAIL (slack,   FAIL           PASS
+                     drc)           (electrical)
+setup, SS            +12.4 ps       +20.5 ps       +27.7 ps
+hold, FF             -6.4 ps        +7.2 ps        +7.2 ps
+clock slew, TT       42.9 ps        50.2 ps        50.2 ps
+worst data slew, SS  under 320 ps   336.3 ps       284.8 ps
+IR drop              1.52%          1.46%          1.47%
+DRC                  68             0              0
+placed cells         14,530         14,582         14,576
+cell area            1,815.7 um²    1,818.1 um²    1,817.9 um²
+power, workload, TT  185.2 mW       185.1 mW       185.1 mW
+==================== ============== ============== ==============
+
+The worst setup path is ``flush_count[6]`` to ``u_flush.range_end[6]_reg``
+at the slow corner, and the worst hold ``ret_data[30]`` to
+``u_retire_check.data_c1[30]_reg`` at the fast corner, both in the top
+alone. The 73db9ba and e14893d columns stand on the banks of 427fecc and
+bf2d59e. The mutants: 30 of 30 caught, control 19 of 20 (the APB reset
+synchronizer's second stage stuck at 1 survives, as before).
+
+The own scripts on the release build of 5f4667d, whose four-way layouts
+equal these (``make signoff WAYS=4``, ``runs/sendai_mob_release_1_2.rst``):
+
+* scan shift through 6 bank and 54 top chains, and the four-state reset
+  simulation, pass;
+* the bank clock pins lie 5.0, 4.1 and 3.6 ps apart at SS, TT and FF, and
+  the banks' mean register arrival stands 70.4, 53.3 and 42.3 ps before the
+  top's (the tree stage planned 55.4 ps at SS and 26.5 ps at FF);
+* the floorplan checks of both routed databases and the target check pass
+  (SLVT 3.4% in the bank, 18.9% in the top, 4.4% over all levels; IR 0.27%
+  and 1.47%, 1.74% together; 229,376 routed cells over all levels);
+* flat timing passes in both modes at both corners: every budget group
+  keeps its share on the top's side in all eight banks (least: ``scan_out``
+  hold +23.8 ps in ``shift``, the replies' setup +42.8 ps in ``func`` at
+  SS), every bank keeps +9.4 ps of setup and +14.3 ps of hold inside, and
+  the whole design's worst slacks are +9.4 ps of setup (inside a bank) and
+  +7.2 ps of hold (the top's ``ret_data[30]`` path);
+* ``make handoff WAYS=4`` reads back all 15 views, and every damaged view of
+  ``make handoff-fault WAYS=4`` fails.
+
+The top's tree stage on the bank of bf2d59e took 927 hold cells (907 on the
+bank of 427fecc) and put the banks 26.5 ps (FF) and 55.4 ps (SS) ahead of
+the top's mean with 3 delay buffers.

@@ -28,13 +28,13 @@ mob_bank_w4,core_area_um2,7179.48
 mob_bank_w4,die_area_um2,7415.97
 mob_bank_w4,excepted_endpoints,0
 mob_bank_w4,exceptions,2
-mob_bank_w4,hold_slack_ns,0.01381
+mob_bank_w4,hold_slack_ns,0.013779
 mob_bank_w4,period_ns,1.111
-mob_bank_w4,power_mw,22.0105
-mob_bank_w4,setup_slack_ns,0.010102
+mob_bank_w4,power_mw,22.0106
+mob_bank_w4,setup_slack_ns,0.008461
 mob_bank_w4,synth_cells,27733
 mob_bank_w4,timed_endpoints,9054
-mob_bank_w4,wire_length_um,178144
+mob_bank_w4,wire_length_um,178145
 sendai_mob,bench_cycles,1934
 sendai_mob,bench_invalidations_per_kcycle,1000
 sendai_mob,bench_records_per_kcycle,3000

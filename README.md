@@ -13,55 +13,55 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Release 1.1 (tag `v1.1`, commit c9b23bb) is **signed off** at both levels
-(`SIGNOFF PASS`, also with `signoff run --release`) with every own script
-passing, flat timing included; it is described under Release. Release 1.2 is
-in progress. It adds the four-way configuration that the specification plans
-(`WAYS` = 4, 32 SRAMs) as a derivative beside the released three-way design,
-rebuilds the bank clock trunk so that the bank clock pins meet within 10 ps
-on the extracted wires, and repairs setup on the extracted wires in the ECO.
-At 73db9ba the three-way design passes sign-off at both levels again with
-every own script, and the derivative's bank passes; the derivative's top is
-not signed off yet (see Status). Its routed top is pictured in
-`runs/sendai_mob_w4_routed.png`.
+Release 1.2 (tag `v1.2`, commit 5f4667d) is **signed off** in both
+configurations: the released three-way design (`WAYS` = 3, 24 SRAMs, levels
+`mob_bank` and `sendai_mob`) and the four-way derivative that the
+specification plans (`WAYS` = 4, 32 SRAMs, levels `mob_bank_w4` and
+`sendai_mob_w4`). All four levels give `SIGNOFF PASS`, also with
+`signoff run --release`, and every own script passes, flat timing included,
+on a clean checkout with an empty build folder (`runs/sendai_mob_release_1_2.rst`).
+The derivative's routed top is pictured in `runs/sendai_mob_w4_routed.png`.
+Releases 1.1 (tag `v1.1`, c9b23bb) and 1.0 (tag `v1.0`, 7656ee1) are
+described under Release.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. The three-way figures are those of the
-working build of 73db9ba (bank of 427fecc, whose netlist and views equal
-release 1.1's), the four-way figures those of the derivative's first build of
-the same commit. Each sign-off figure is from `signoff run --record` of that
-build. Release 1.1's figures are under Release.
+model, so they are estimates. Every figure is from the release build of
+5f4667d (`make signoff`, and `make signoff WAYS=4` for the derivative), whose
+sign-off figures equal those that the working builds wrote with
+`signoff run --record` into `runs/signoff.csv` (working builds with the
+same stage inputs: both banks rebuilt at bf2d59e, both tops' ECO at
+351723f).
 
 | target | specification | three ways, 24 SRAMs | four ways, 32 SRAMs | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +24.9 ps, hold +10.2 ps (FF) | bank: setup +10.1 ps, hold +13.8 ps; top: setup +12.4 ps, **hold -6.4 ps** (FF, 3 endpoints) | both levels' sign-off runs |
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +25.0 ps, hold +10.2 ps (FF) | bank: setup +8.5 ps, hold +13.8 ps; top: setup +27.7 ps, hold +7.2 ps (FF) | both levels' sign-off runs |
 | scan shift at 100 MHz | no miss | passes at both levels | passes at both levels | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | every group within its budget on the top's side (least: scan_out hold +16.6 ps, scan_in setup +37.4 ps); inside every bank +10.7 ps setup, +13.8 ps hold; **fails at FF** on the top's own 3 hold endpoints | `make flat-timing` at 73db9ba (`WAYS=4` for the derivative) |
-| bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 7.7 / 6.3 / 5.6 ps | `make bank-clock-spread` at 73db9ba |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_out hold +23.8 ps, replies setup +42.8 ps); inside every bank +9.4 ps setup, +14.3 ps hold | `make flat-timing` in `make signoff` |
+| bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 5.0 / 4.1 / 3.6 ps | `make bank-clock-spread` in `make signoff` |
 | record throughput | 3,000 per kcycle | 3,000 | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | 1,000 | as above |
 | retirement throughput | 4,000 per kcycle | 4,000 | 4,000 | as above |
 | record to reply | at most 5 cycles | 4 cycles, checked on every record | 4 cycles | all bench runs |
 | invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
 | size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604) | 233,763 (8 x 27,737 + 11,867), 39,763 over the estimate | `make bank-synth top-synth` (0a847d6; 427fecc and 73db9ba with `WAYS=4`) |
-| size, all levels routed | reported beside it | 174,165 (8 x 20,010 + 14,085) | 229,330 (8 x 26,850 + 14,530) | sign-off runs at 73db9ba |
+| size, all levels routed | reported beside it | 174,163 (8 x 20,010 + 14,083) | 229,376 (8 x 26,850 + 14,576) | `make check-targets` |
 | die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um | 441 x 220.5 um (97,240.5 um²); bank 95.04 x 78.03 um | `doc/plan.rst`; `goals` of every sign-off run |
 | channels between banks | at most 12 um | 10 um | 9.984 to 10.032 um | `make check-final` |
 | keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | in place | `make check-final` |
-| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | bank 3.4%, top 19.0%, all levels 4.4% | `make check-targets` |
+| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | bank 3.4%, top 18.9%, all levels 4.4% | `make check-targets` |
 | layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | as specified | floorplan checks; `routing` of the sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 0.27%, top 1.52% (1.79% together) | sign-off runs; `make check-targets` |
-| clock slew at TT | at most 60 ps | bank 42.1 ps, top 57.9 ps | bank 33.3 ps, top 42.9 ps | sign-off runs |
-| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | LVS clean; **68 M5.AUX.3 markers** on the bank's straps over the SRAMs, seen in the top's sampled windows (bank's own run: 0 in 36 of 80) | sign-off runs |
-| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | top 185.2 mW, bank 22.01 mW | sign-off runs |
-| RTL coverage of the bench | 90% of lines and branches | 100% / 100% at both levels | 100% / 100% at both levels | `signoff run --only coverage`, in CI for three ways |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 0.27%, top 1.47% (1.74% together) | sign-off runs; `make check-targets` |
+| clock slew at TT | at most 60 ps | bank 42.1 ps, top 39.5 ps | bank 33.3 ps, top 50.2 ps | sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | both levels clean (207 of the top's 1,035 windows) | sign-off runs |
+| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | top 185.1 mW, bank 22.01 mW | sign-off runs |
+| RTL coverage of the bench | 90% of lines and branches | 100% / 100% at both levels | 100% / 100% at both levels | sign-off runs; CI for three ways |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 and 20, top 30 and 20 | bank 30 and 20, top 30 and 19 | sign-off runs |
 | no control output unknown after reset (Icarus, four-state) | none | none at either level | none at either level | `make reset-x`, in CI at both configurations |
 | scan shift through every chain | every chain shifts | 6 bank and 54 top chains | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists |
-| top's hold cells at the tree stage (project target) | at most 1,200 | 893 | 907 | flow logs; `make top-clock-report WAYS=4` |
-| hand-off views | every view reads back | 15 views (c9b23bb release run) | not run | `make handoff` |
+| top's hold cells at the tree stage (project target) | at most 1,200 | 893 | 927 (907 on the bank of 427fecc) | tree stage's log (RSZ-0032) in the release build |
+| hand-off views | every view reads back | 15 views | 15 views | `make handoff` |
 
 ## Status
 
@@ -87,51 +87,44 @@ folders and reports with the suffix `_w4`). Since release 1.1:
   `u_flush.range_end[8]_reg`) was traced stage by stage: the last setup
   repair ran on global-route estimates. The ECO now repairs setup on the
   extracted wires by threshold-voltage swap, and the three-way top's worst
-  setup is +24.9 ps (run record *Thin setup path of the top*).
+  setup is +25.0 ps (run record *Thin setup path of the top*).
+- The ECO's clock slew step judges the slow corner against the typical
+  corner's 60 ps limit and gives far registers the tree's strongest buffer
+  (the three-way top's clock slew went from 57.9 to 39.5 ps at TT), and the
+  delay cells are free only for its hold repair. These two changes closed
+  the derivative's top, which had failed on hold (-6.4 ps) behind an extra
+  clock stage and then on slew (336.3 ps) behind a delay cell used as a wire
+  buffer (run record *Four-way derivative*).
+- The bank drops SRAM supply vias that would reach past their strap, which
+  removed 68 M5.AUX.3 markers from the derivative's top.
 - The insertion-delay table of `doc/integration.rst` gives TT beside SS and
   FF, at both configurations.
 - The derivative's plan was reviewed case by case (rows D1 to D4 of
   `doc/design_review.rst`), and every test of the bench runs at both
   configurations.
 
-Open:
+Open and known weaknesses:
 
-- **The derivative's top is not signed off** (`signoff/pending`, run record
-  *Four-way derivative: first builds*). At 73db9ba its sign-off fails on
-  three hold endpoints inside the top (-6.4 ps at FF), behind a clock buffer
-  that the ECO gave five far registers of the replay group, and on 68 DRC
-  markers (M5.AUX.3) where 22 of the four-way bank's SRAM supply vias stood
-  23 nm past their strap. bf2d59e drops those vias and stops the bank's
-  floorplan stage if any via leaves its strap. A second ECO round on the
-  first round's extracted wires, run by hand on that layout, gave hold
-  +9.1 ps in sign-off's slack check; built into `make top-eco` (9d0efd6), its
-  detailed route stopped on the three-way top with DRT-1231 (a pin without
-  access point, `u_replay.read_data_q[18]_reg/D`), so it was taken out again
-  and the hold miss stays open. The derivative's bank rebuilt with bf2d59e
-  passes sign-off (setup +8.5 ps, hold +13.8 ps, IR 0.27%, 176 SRAM vias),
-  and the three-way bank rebuilt with it is byte-equal in netlist and views
-  to release 1.1's. The derivative's top was routed on it, but its ECO and
-  sign-off were not run.
-- Release 1.2 (`make signoff` and `make handoff` for both configurations on
-  a clean checkout, `signoff run --release` at all four levels, tag `v1.2`)
-  is not made.
-- At four ways the banks stand 20 to 22 ps further ahead of the top's mean on
-  the extracted wires than the tree stage planned (77.5 ps at SS, 46.8 ps at
-  FF); every budget group still keeps its share. The cause was not traced.
-- The three-way top's worst clock slew at TT is 57.9 ps against the 60 ps
-  limit, on a register of the replay group behind a buffer that the ECO gave
-  it.
+- At four ways the banks stand 70.4 ps (SS) and 42.3 ps (FF) before the
+  top's mean on the extracted wires, about 15 ps further ahead than the tree
+  stage planned (55.4 and 26.5 ps); every budget group still keeps its
+  share. The cause was not traced. The ECO's balance step for the bank clock
+  pins ignores this offset.
 - One control mutant of the derivative's top survives (19 of 20 caught, the
   bar is 14): the APB reset synchronizer's second stage stuck at 1, which no
   legal port sequence shows, because the APB logic clears itself within the
   minimum reset length. At four ways the random traffic refuses fewer records
   for full sets than at three (1,884 against 2,660 in `test=random`), since
   its hot sets are not scaled with `WAYS`.
+- A second ECO round on freshly extracted wires was tried and dropped: on
+  the three-way top its detailed route stopped with DRT-1231 and, after the
+  named net's wires were destroyed, stayed at 83 router violations.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF. The DRC deck samples windows.
 - Points for chip integration are listed in `doc/integration.rst`.
 
-No `tool:` row stands: the sign-off command served every level.
+No `tool:` row stands, and `signoff/pending` is empty: the sign-off command
+served every level.
 
 ## Tools
 
@@ -153,9 +146,9 @@ its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
 Rehearsals on clean clones with an empty HOME and CI=true passed on
-9d0efd6 in 19 minutes 1 second (1,141 s) and on 73db9ba in 20 minutes
-54 seconds (1,254 s), both beside layout builds, and on cd3c9ff, with
-nothing beside it, in 17 minutes 8 seconds (1,028 s).
+5f4667d in 20 minutes 31 seconds (1,231 s) and on 73db9ba in 1,254 s, both
+beside layout builds, and on cd3c9ff, with nothing beside it, in 17 minutes
+8 seconds (1,028 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
@@ -164,15 +157,50 @@ extracted top (`make bank-clock-spread`), the floorplan checks on the routed
 databases (`make check-final`) and the target check (`make check-targets`).
 `make signoff WAYS=4` does the same for the derivative. From a clean
 checkout of c9b23bb the three-way run took 1 hour 30 minutes (5,400 s) on
-this machine. Built beside the three-way design in one build folder, the
-derivative's bank took about 85 minutes from synthesis to its views (55 of
-them in detailed routing), and its top 7 minutes to placement and about 50
-from the tree stage to its ECO layout. `make handoff` then writes the
-hand-off views to `build/handoff/` (`build/handoff_w4/` with `WAYS=4`) and
-reads each one back, in 86 s. `make pictures` writes the committed layout
+this machine. For release 1.2 the two ran side by side from one clean
+checkout, beside other builds: 7,074 s for three ways and 8,952 s for four
+(whose first run was ended by the out-of-memory killer in the ECO and was
+started again; `runs/sendai_mob_release_1_2.rst`). Three top-level
+detailed routes at once need more than the machine's 47 GB: run at most
+two. `make handoff` then writes the hand-off views to `build/handoff/`
+(`build/handoff_w4/` with `WAYS=4`) and reads each one back, in 67 s and
+81 s. `make pictures` writes the committed layout
 pictures from the final databases.
 
 ## Release
+
+Release 1.2 is commit 5f4667d (tag `v1.2`). Its builds are recorded in
+`runs/sendai_mob_release_1_2.rst`. On one clean checkout with an empty
+build folder and the locked limits beside it:
+
+| run | result | time |
+|---|---|---|
+| `make signoff` | `SIGNOFF PASS` for `mob_bank` and `sendai_mob` (`lock` and `record` included); scan shift, reset, flat timing, bank clock spread, floorplan and target checks pass | 7,074 s |
+| `make handoff` / `make handoff-fault` | 15 views read back / every damaged view fails its read-back | 67 s / 22 s |
+| `signoff run signoff/mob_bank.toml --release` | `SIGNOFF PASS` | 491 s |
+| `signoff run signoff/sendai_mob.toml --release` | `SIGNOFF PASS` | 1,426 s |
+| `make signoff WAYS=4` | `SIGNOFF PASS` for `mob_bank_w4` and `sendai_mob_w4`; the same scripts pass | 8,952 s |
+| `make handoff WAYS=4` / `make handoff-fault WAYS=4` | 15 views read back / every damaged view fails its read-back | 81 s / 26 s |
+| `signoff run signoff/mob_bank_w4.toml --release` | `SIGNOFF PASS` | 647 s |
+| `signoff run signoff/sendai_mob_w4.toml --release` | `SIGNOFF PASS` | 1,823 s |
+
+Every sign-off figure of these runs equals, to the csv's six significant
+digits, the working build's in `runs/signoff.csv`. The three-way bank's netlist and views equal release
+1.1's; the three-way top was rebuilt with the new bank clock trunk and
+ECO. What changed from 1.1, with figures:
+
+| figure | 1.1 (c9b23bb) | 1.2, three ways | 1.2, four ways |
+|---|---|---|---|
+| top's worst setup / hold | +2.9 / +8.3 ps | +25.0 / +10.2 ps | +27.7 / +7.2 ps |
+| top's clock slew at TT | 38.6 ps | 39.5 ps | 50.2 ps |
+| bank clock pins apart, SS (extracted) | 26.6 ps | 7.6 ps | 5.0 ps |
+| top's routed cells | 14,083 | 14,083 | 14,576 |
+| top's power at the workload, TT | 142.5 mW | 142.5 mW | 185.1 mW |
+| bank's worst setup / hold | +8.6 / +10.6 ps | +8.6 / +10.6 ps | +8.5 / +13.8 ps |
+| flat timing inside banks, setup / hold | +15.5 / +11.5 ps | +15.5 / +11.3 ps | +9.4 / +14.3 ps |
+
+The tags `v1.0` and `v1.1` are unchanged; `make -n signoff` resolves on
+clean checkouts of both, and neither was built again for this release.
 
 Release 1.1 is commit c9b23bb (tag `v1.1`). Its builds are recorded in
 `runs/sendai_mob_release_1_1.rst`. On a clean checkout of c9b23bb with an
