@@ -170,7 +170,10 @@ pictures from the final databases.
 ## Release
 
 Release 1.2 is commit 5f4667d (tag `v1.2`). Its builds are recorded in
-`runs/sendai_mob_release_1_2.rst`. On one clean checkout with an empty
+`runs/sendai_mob_release_1_2.rst`. The commits after it change only the
+README, `doc/` and `runs/`, including the derivative bank's rows of
+`runs/signoff.csv`, which `signoff run --record` renewed from the same
+bank. On one clean checkout with an empty
 build folder and the locked limits beside it:
 
 | run | result | time |
