@@ -1,5 +1,5 @@
-Four-way derivative: first builds
-=================================
+Four-way derivative: builds up to release 1.2
+=============================================
 
 The derivative sets ``WAYS`` = 4 through ``make WAYS=4`` (levels
 ``mob_bank_w4`` and ``sendai_mob_w4``). Its bank was built twice (427fecc,
