@@ -128,7 +128,8 @@ configurations pass at all four levels; the times and the out-of-memory stop
 of the first four-way run are in ``sendai_mob_release_1_2.rst``.
 
 CI: ``.ci/run`` on a clean clone of 5f4667d, with an empty HOME and
-``CI=true``, passed in 1,231 s beside the release build.
+``CI=true``, passed in 1,231 s beside the release build, and on b417ce7
+in 1,045 s with nothing beside it.
 
 Release 1.1
 -----------

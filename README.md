@@ -146,9 +146,8 @@ its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
 Rehearsals on clean clones with an empty HOME and CI=true passed on
-5f4667d in 20 minutes 31 seconds (1,231 s) and on 73db9ba in 1,254 s, both
-beside layout builds, and on cd3c9ff, with nothing beside it, in 17 minutes
-8 seconds (1,028 s).
+b417ce7 in 17 minutes 25 seconds (1,045 s) with nothing beside it, and on
+5f4667d in 20 minutes 31 seconds (1,231 s) beside the release build.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
