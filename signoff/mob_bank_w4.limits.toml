@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.033]
 
 [power]
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at RTL freeze of the derivative: 54% bank utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7416.0

@@ -75,3 +75,8 @@ min = 1000
 [[goal]]
 figure = "bench_retirements_per_kcycle"
 min = 4000
+
+# Outline at RTL freeze of the derivative: 2:1 die from 54% bank utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97240.5
