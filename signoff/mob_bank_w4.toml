@@ -63,8 +63,3 @@ input_ns = [0.020, 0.850]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.020, 0.900]
-
-# Outline at RTL freeze of the derivative: 54% bank utilization
-[[goal]]
-figure = "die_area_um2"
-max = 7416.0

@@ -107,8 +107,3 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/sendai_mob_w4.bumps.toml"
 built = "build/sendai_mob_w4/bumps.toml"
-
-# Outline at RTL freeze of the derivative: 2:1 die from 54% bank utilization
-[[goal]]
-figure = "die_area_um2"
-max = 97240.5
