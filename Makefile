@@ -10,14 +10,15 @@ include flow/scan_shift.mk
 include flow/flat_timing.mk
 include flow/bank_clock_spread.mk
 include flow/handoff.mk
+include flow/sendai_mob_eco1.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-derivative ci-flow ci-early ci-own ci-scan model
+.PHONY: ci ci-function ci-derivative ci-eco1 ci-flow ci-early ci-own ci-scan model
 
 # CI
 # The README's test command. Function checks at both levels, the bank's flow
 # through placement with its checks, and the early sign-off of both levels.
-ci: ci-function ci-derivative ci-flow ci-early check-faults ci-own ci-scan
+ci: ci-function ci-derivative ci-eco1 ci-flow ci-early check-faults ci-own ci-scan
 
 # CI takes the bank's views from the placed bank, so the top is placed
 # without routing the bank first.
@@ -32,6 +33,10 @@ ci-derivative:
 	signoff run signoff/mob_bank_w4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_mob_bank_w4
 	signoff run signoff/sendai_mob_w4.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_sendai_mob_w4
 	$(MAKE) --no-print-directory reset-x WAYS=4
+
+# Functional ECO 1: lock, design and bench on the patched copies.
+ci-eco1: eco1-sources
+	signoff run signoff/$(ECO1_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_$(ECO1_LEVEL)
 
 ci-flow: bank-check top-floorplan-check
 
@@ -111,8 +116,11 @@ check-targets-fault:
 # FULL BUILD AND SIGN-OFF
 # Outside CI: every level from a clean checkout to GDS, the sign-off command
 # on each level, and the own scripts on the routed results. It fails until
-# both levels give SIGNOFF PASS and every script passes.
-.PHONY: signoff
+# every level gives SIGNOFF PASS and every script passes. The three-way
+# design's functional ECO 1 follows its released levels.
+ECO_LEVELS = $(if $(filter 3,$(WAYS)),$(ECO1_LEVEL))
+.PHONY: signoff signoff-eco1
+
 signoff: bank-views top-eco
 	-signoff run signoff/$(BANK_LEVEL).toml -j $(SIGNOFF_CORES)
 	-signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_CORES)
@@ -120,6 +128,12 @@ signoff: bank-views top-eco
 	  bank-clock-spread check-final check-targets
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(BANK_LEVEL)/report.json
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json
+	$(if $(ECO_LEVELS),$(MAKE) --no-print-directory signoff-eco1)
+
+signoff-eco1: eco1
+	-signoff run signoff/$(ECO1_LEVEL).toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -k eco1-checks
+	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(ECO1_LEVEL)/report.json
 
 # LAYOUT PICTURES
 # The committed pictures of the final layouts (scripts/layout_picture.sh).

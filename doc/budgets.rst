@@ -344,20 +344,21 @@ At four ways every group keeps its budget on the top's side in all eight
 banks, both modes and both corners. The least hold margins are 16.6 ps
 (``scan_out``, ``shift``, FF) and 28.0 ps in ``func``, and every bank keeps
 +10.7 ps of setup and +13.8 ps of hold inside. The bank's side at four
-ways, from its sign-off layout:
+ways was measured again on the signed-off bank of bf2d59e, as built for
+release 1.2 (``make bank-side WAYS=4`` on its sign-off netlist and SPEF):
 
 ============ ========= ============== ============== ============== ==============
 group        direction setup, SS (ps) hold, SS (ps)  setup, FF (ps) hold, FF (ps)
 ============ ========= ============== ============== ============== ==============
-records      input     +209.2         +27.7          +282.7         +14.3
-replies      output    +76.9          +82.7          +151.2         +30.3
-invalidation input     +207.9         +33.7          +280.4         +16.6
-marks        output    +65.7          +77.4          +161.2         +27.2
-releases     input     +69.2          +36.7          +150.5         +17.5
-reset        input     +153.8         +67.0          +245.3         +33.2
-test         input     +17.9          +39.0          +119.4         +28.3
-scan_in      input     +39.3          +20.4          +108.3         +13.8
-scan_out     output    +168.8         +57.6          +259.5         +18.2
+records      input     +209.2         +27.7          +282.5         +14.2
+replies      output    +76.9          +82.8          +151.4         +30.5
+invalidation input     +208.0         +33.7          +280.2         +16.5
+marks        output    +65.6          +77.4          +161.4         +27.3
+releases     input     +69.2          +36.7          +150.3         +17.4
+reset        input     +153.8         +67.0          +245.1         +33.1
+test         input     +18.5          +39.0          +119.3         +28.2
+scan_in      input     +39.4          +20.4          +108.1         +13.7
+scan_out     output    +168.7         +57.6          +259.7         +18.4
 ============ ========= ============== ============== ============== ==============
 
 Flat timing of those first four-way layouts failed on one point outside
@@ -369,5 +370,13 @@ In the release build of 5f4667d (bank of bf2d59e, top with the ECO of
 its budget on the top's side in all eight banks, the least margins being
 ``scan_out`` hold +23.8 ps (``shift``) and the replies' setup +42.8 ps
 (``func``, SS), and every bank keeps +9.4 ps of setup and +14.3 ps of hold
-inside. The bank's side above was not measured again on the bank of
-bf2d59e, whose own sign-off gives +8.5 ps of setup against +10.1 ps.
+inside.
+
+Against the first four-way bank (427fecc), whose figures stood in that
+table before, the test controls' setup at SS rose from +17.9 ps to
++18.5 ps, and every other figure moved by 0.2 ps at most. The least margins
+are still the test controls' setup at SS and the chain inputs' hold at FF
+(+13.7 ps, from +13.8 ps). The bank's own sign-off gives +8.5 ps of setup
+against +10.1 ps, on a path inside the bank. The comparison of both sides
+further up still rests on the 427fecc figures, and these move its bank's
+side by 0.6 ps at most.

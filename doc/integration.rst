@@ -174,8 +174,12 @@ TT and 5.8 ps at FF.
 In the four-way derivative (release build of 5f4667d, bank of bf2d59e) the
 same run gives the following (ps). The tree stage put the banks 26.5 ps (FF)
 and 55.4 ps (SS) ahead of the top's mean, and on the extraction they stand
-about 15 ps further ahead. The cause was not traced. Every budget group
-still keeps its share in flat timing (``doc/budgets.rst``).
+about 15 ps further ahead. The tree stage estimates every clock wire with
+M5's capacitance, while the trunk's wire runs mostly on M6 and extracts about
+a third lighter, so the extracted trunk is 37.4 ps (SS) and 26.2 ps (FF)
+faster than the offset step assumed. The top's own tree gains less (run
+record of the derivative, *Bank offset on extracted wires*). Every budget
+group still keeps its share in flat timing (``doc/budgets.rst``).
 
 ====================================== ============= ============= =============
 clock pins                             SS            TT            FF

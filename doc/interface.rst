@@ -174,9 +174,15 @@ distinct free ways to the placed pipes, the bank takes the one that gives
 pipe 0 its lowest possible way, then pipe 1 its lowest, then pipe 2 its lowest.
 With ``WAYS`` = 2 a third record for one bank is always refused.
 
+A way is free for a record when its entry is empty in the record's cycle 2,
+the cycle at whose end the bank places it. An entry that a flush, a
+retirement or a replay clears at the end of that same cycle is not yet free
+for it.
+
 A refusal for reasons 1, 3 or 4 sets the load's conflict bit at the end of
 cycle 3, so that the load is value-replayed when it retires. A record refused
-for reason 2 sets nothing, because its load is gone, even where reason 1 or 3 holds too.
+for reason 2 sets nothing, because its load is gone, even where reason 1, 3 or 4
+holds too.
 A refused record is never presented again. A group that reads the conflict bit
 in cycle 1 or 2 of a refused record still sees it clear; this is safe because
 an invalidation of the line reaches the bit within the four-cycle bound.
@@ -291,7 +297,9 @@ APB registers
 Every register is held in the core domain and reached through a handshake
 from ``pclk``, so every access has wait states. An access completes with
 ``apb_pslverr`` 1 and no effect when the core domain is in reset, when the
-address is not in the table below, or when it writes a read-only register.
+address is not mapped in that design (the table below, where CNT_FULL is
+mapped only in the design of functional ECO 1), or when it writes a read-only
+register.
 
 ======= =========== ===== ======= ============================================
 address name        type  reset   meaning
@@ -311,7 +319,15 @@ address name        type  reset   meaning
 0x028   CNT_PARITY  RO    0       lookups that found a parity error or an
                                   index mismatch
 0x02C   CNT_FLUSH   RO    0       flushes taken
+0x030   CNT_FULL    RO    0       records refused for reason 3 or 4 of *Record
+                                  intake* and for neither reason 1 nor 2
+                                  (functional ECO 1 only)
 ======= =========== ===== ======= ============================================
+
+CNT_FULL exists only in the design of functional ECO 1 (level
+``sendai_mob_eco1``). In the released three-way design and the four-way
+derivative, 0x030 is not mapped, so an access to it completes with PSLVERR.
+In every design, addresses from 0x034 upward are not mapped.
 
 A write to CTRL takes byte 0 where ``apb_pstrb[0]`` is 1. It takes effect in
 the core domain before ``apb_pready`` rises; the cycle in which it does is free

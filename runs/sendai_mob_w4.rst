@@ -268,3 +268,167 @@ equal these (``make signoff WAYS=4``, ``runs/sendai_mob_release_1_2.rst``):
 The top's tree stage on the bank of bf2d59e took 927 hold cells (907 on the
 bank of 427fecc) and put the banks 26.5 ps (FF) and 55.4 ps (SS) ahead of
 the top's mean with 3 delay buffers.
+
+Bank offset on extracted wires (release 1.2)
+--------------------------------------------
+
+On sign-off's extraction of the release build the banks' mean register
+arrival stands 70.4 ps (SS) and 42.3 ps (FF) before the top's mean, where
+the tree stage had put it 55.4 and 26.5 ps. We traced the difference on the
+release databases with ``scripts/bank_offset_trace.tcl``. It times one
+database at both corners, on the tree stage's placement estimate or on a
+SPEF, with arrivals midway between early and late as ``cts_post.tcl`` takes
+them, and splits the offset into the port net, the trunk, the delay buffers
+ahead of the top's tree, the tree and the bank's insertion delay. On
+``4_cts.odb`` it gives the tree stage's own figures, and on the ECO's result
+with sign-off's SPEF those of ``make bank-clock-spread``::
+
+    [INFO FLW-0967] 3 buffers put the banks 26.5 ps (fast) and 55.4 ps (slow) before the top's mean, from -18.3 ps (fast).
+    OFFSET slow top mean  481.7, bank pins  224.1 (spread 5.7), insertion  202.2, banks   55.4 ps before the top
+    OFFSET fast top mean  286.8, bank pins  143.1 (spread 5.7), insertion  117.3, banks   26.5 ps before the top
+    SS banks' mean register arrival 70.4 ps before the top's
+    OFFSET slow top mean  457.4, bank pins  184.8 (spread 5.0), insertion  202.2, banks   70.4 ps before the top
+    OFFSET fast top mean  275.5, bank pins  115.9 (spread 3.6), insertion  117.3, banks   42.3 ps before the top
+
+Mean clock arrivals of the four-way top in ps, SS / FF. The routed column is
+the base layout on the ECO's own extraction, before the ECO.
+
+===================================== ============= ============= ============= ==============
+part                                  tree stage    routed        signed off    effect on the
+                                                                                offset
+===================================== ============= ============= ============= ==============
+top, port net                         22.5 / 11.9   15.0 / 8.1    15.0 / 8.1    -7.5 / -3.8
+top, three delay buffers and the      104.1 / 58.7  98.6 / 56.4   98.7 / 56.4   -5.4 / -2.3
+repair buffer ahead of the tree
+top, tree to its 1,331 registers      355.0 / 216.2 343.5 / 210.9 343.7 / 211.0 -11.4 / -5.2
+top registers, mean                   481.7 / 286.8 457.1 / 275.3 457.4 / 275.5
+banks, port net                       19.1 / 8.5    13.0 / 6.0    13.0 / 6.0    +6.1 / +2.5
+banks, trunk to the eight pins        205.0 / 134.6 167.6 / 108.4 171.8 / 109.9 +33.2 / +24.7
+bank clock pins, mean                 224.1 / 143.1 180.6 / 114.5 184.8 / 115.9
+bank insertion delay (Liberty view)   202.2 / 117.3 202.2 / 117.3 202.2 / 117.3 0.0 / 0.0
+banks before the top                  55.4 / 26.5   74.3 / 43.6   70.4 / 42.3   +15.0 / +15.8
+===================================== ============= ============= ============= ==============
+
+The parts add up to the observed change to within 0.1 ps of rounding, and
+nothing is left unexplained. Global route and routing leave the clock
+cells and their places as the tree stage left them (``5_1_grt.odb`` and the
+routed database give 55.4 and 26.5 ps on the placement estimate), so
+everything up to the ECO comes from the parasitics.
+
+* Trunk. Extraction takes 37.4 ps (SS) and 26.2 ps (FF) off the trunk. The
+  tree stage estimates every clock wire with M5's figures
+  (``flow/scripts/cts_pre.tcl``, 0.172 fF/um), while the trunk's 826 um of
+  wire extract at about 0.11 fF/um, 90.4 fF against 138.5 fF. The spine net
+  alone runs 208 of its 228 um on M6 over the banks, and its root buffer's
+  stage is 14.4 ps faster at SS. The ECO's balance step then sized the
+  column buffers for the spread (12.5 to 4.9 ps), which made the pins 4.2
+  and 1.5 ps later.
+* Bank insertion delay. The tree stage read the budget views, whose clock
+  tree paths equal those of the real views (202.2 and 117.3 ps), so it adds
+  nothing. In the release build's flat timing the bank registers stand
+  204.4 ps (SS) and 121.5 ps (FF) behind the bank clock pins, 2.2 and
+  4.2 ps more than the view gives. The offset with the banks' own netlists
+  is therefore 68.6 and 38.3 ps.
+* Top registers. The mean is over the same 1,331 clk registers at every
+  stage (banks, clock gates and the 54 pclk registers left out), and falls
+  24.3 ps at SS and 11.3 ps at FF, 7.5 and 3.8 ps of it on the port net
+  that the trunk shares. The tree is buffered every 40 um, and its wires
+  drop only from 850 to 800 fF. The APB counters (308 registers, -28.3 ps
+  at SS), the intake (258, -27.7 ps) and the retirement check (236,
+  -27.5 ps) move the mean most, the invalidation
+  steering at the east end moves most per register (48, -47.4 ps), and the
+  conflict vector (-16.1 ps) and the replay unit (-13.1 ps) least.
+
+``report_net`` on the spine net, first on the tree stage's estimate and then
+on the extraction, its routed length and the ECO's balance step::
+
+    Net clknet_trunk_spine
+     Wire capacitance: 36.04-36.04
+    Net clknet_trunk_spine
+     Wire capacitance: 22.40-22.40
+    [INFO GRT-0240] Net clknet_trunk_spine detailed route wire length: 227.78um
+            Layer M6   : 208.37um
+    [INFO FLW-0981] 3 column buffers resized took the bank clock pins from 12.5 to 4.9 ps apart: clk_trunk_column_1 BUFx12f_ASAP7_75t_L, clk_trunk_column_0 BUFx16f_ASAP7_75t_L, clk_trunk_column_3 BUFx8_ASAP7_75t_L, clk_trunk_column_2 BUFx8_ASAP7_75t_L.
+
+The three-way top shows the same mechanism at a smaller size (ps, change
+from the tree stage to sign-off):
+
+===================================== ============= =============
+effect on the offset                  four ways     three ways
+                                      SS / FF       SS / FF
+===================================== ============= =============
+trunk, estimate to extraction         +37.4 / +26.2 +30.4 / +20.5
+ECO column buffer sizing              -4.2 / -1.5   -8.0 / -2.6
+port net, both branches               -1.4 / -1.3   -1.0 / -0.9
+top's delay buffers and tree          -17.0 / -7.7  -15.3 / -5.7
+ECO, top's registers                  +0.3 / +0.2   +1.0 / +0.8
+bank insertion delay                  0.0 / 0.0     0.0 / 0.0
+banks before the top, tree stage      55.4 / 26.5   32.9 / 17.4
+banks before the top, signed off      70.4 / 42.3   40.0 / 29.4
+===================================== ============= =============
+
+The three-way tree stage logged 32.8 and 17.3 ps before legalization, 0.1 ps
+from its database. Its trunk is 748 um against 826 um and its estimate error
+7.0 ps smaller at SS, and its ECO sized the column buffers further down
+(BUFx8, BUFx12f, BUFx5, BUFx5 against BUFx16f, BUFx12f, BUFx8, BUFx8), for
+a spread that started at 14.8 ps, which took 8.0 ps back. Against the
+offset of 25 ps at FF it ends 4.4 ps over, where the four-way top ends
+17.3 ps over. Its loop had also stopped 7.7 ps under the target with two
+delay buffers, and the four-way one 1.5 ps over with three.
+
+Cause. The tree stage sets the offset on an estimate that makes the trunk's
+long wires about 50% heavier than extracted and the top's short clock nets
+about 6% heavier, and no later step measures the offset again. At four ways
+the loop added a third delay buffer ahead of the top's tree that the
+extracted wires do not need. In a scratch session on the signed-off
+database with that buffer taken out (its removed net left unannotated, the
+three buffers stand within 0.3 um of each other) the banks stand 46.1 ps
+(SS) and 28.1 ps (FF) ahead.
+
+Fix, open until the derivative's next build. The ECO, which already
+balances the bank pins on the extracted wires, gets a step after that
+balance which measures the offset at the fast corner as ``cts_post.tcl``
+does and takes out or adds delay buffers ahead of the top's tree until it
+is within half a buffer of ``TOP_BANK_OFFSET``, routing the changed nets
+again, and ``make bank-clock-spread`` reports the offset against that
+window. Sizing the trunk's root buffer down instead was tried in another
+scratch session and moves SS about twice as fast as FF (BUFx4 gives 33.2 and
+28.3 ps), which changes the relation between the corners that the plan
+derives. Flat timing of the release build passes with the offset as it
+stands, so the release is unchanged.
+
+To run the trace on the signed-off four-way top, with the register file of
+the tree stage's run as reference (``TRACE_PARASITICS=placement`` and the
+budget views for the tree stage itself)::
+
+    TRACE_ODB=build/sendai_mob_w4/results/asap7/sendai_mob/eco/6_final.odb \
+    TRACE_PARASITICS=build/signoff/sendai_mob_w4/parasitics/SS.spef \
+    TRACE_BANK_SLOW_LIB=build/mob_bank_w4/views/mob_bank_slow.lib \
+    TRACE_BANK_FAST_LIB=build/mob_bank_w4/views/mob_bank_fast.lib \
+    TRACE_LAYER_RC=flow/sendai_mob/layer_rc.tcl \
+    TRACE_REGISTERS=build/trace_w4/signed_off.tsv \
+    TRACE_REFERENCE=build/trace_w4/tree_stage.tsv \
+    openroad -no_init -threads 4 -exit scripts/bank_offset_trace.tcl
+
+We ran it on both tops at the tree stage, on the four-way
+``5_1_grt.odb`` and on both routed databases with the placement estimate,
+on both routed databases with the ECO's extraction
+(``6_eco_start.spef``), and on both ECO results with sign-off's SPEF, the
+four-way one also with the flow's own ``6_final.spef`` (the same
+figures). Every run passed its own checks. The same run on sign-off's SPEF
+without the net ``clknet_trunk_east`` failed on ``clk_trunk_east/Y``, as it
+must. The net capacitances and routed lengths came from ``report_net`` and
+``report_wire_length -detailed_route``, and the two trials from
+``replace_cell`` and an odb reconnection, in scratch sessions that wrote
+nothing back.
+
+Not checked:
+
+* The global-route estimate. ``read_guides`` gives no parasitics
+  (GRT-0008), so the offset that the global-route stage saw is unknown.
+* The typical corner. The spread check gives 53.3 ps there.
+* The fix. The 46.1 and 28.1 ps rest on one unannotated net, and neither
+  its timing nor its hold repair has been built or signed off.
+* The flat figures (204.4 and 121.5 ps, 68.6 and 38.3 ps) come from the
+  release build's ``make flat-timing`` reports, whose top mean is 0.4 and
+  0.2 ps later than the trace's, and were not run again.

@@ -30,6 +30,25 @@ while not layer.at_end():
         properties.dither_pattern = 1
     layer.next()
 
+# MARKED CELLS
+# MARKS names a file of boxes in um, one "x0 y0 x1 y1" a line, drawn in red.
+marks = os.environ.get("MARKS")
+if marks:
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    marker = layout.layer(pya.LayerInfo(999, 0, "MARKS"))
+    with open(marks) as file:
+        for line in file:
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            cellview.cell.shapes(marker).insert(pya.DBox(x0, y0, x1, y1))
+    properties = pya.LayerPropertiesNode()
+    properties.source_layer = 999
+    properties.source_datatype = 0
+    properties.fill_color = 0xE02020
+    properties.frame_color = 0xE02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.save_image(os.environ["PNG"], int(os.environ.get("WIDTH", "1000")), int(os.environ.get("HEIGHT", "500")))

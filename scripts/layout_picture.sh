@@ -13,5 +13,5 @@ write_def $work/layout.def" > "$work/def.tcl"
 openroad -no_init -exit "$work/def.tcl" > "$work/def.log"
 
 PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 DEF=$work/layout.def PNG=$picture \
-  WIDTH=$width HEIGHT=$height EXTRA_LEFS="$*" \
+  WIDTH=$width HEIGHT=$height EXTRA_LEFS="$*" MARKS=${MARKS:-} \
   klayout -zz -r "$(dirname "$0")/layout_picture.py"
