@@ -130,7 +130,7 @@ signoff: bank-views top-eco
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(TOP_LEVEL)/report.json
 	$(if $(ECO_LEVELS),$(MAKE) --no-print-directory signoff-eco1)
 
-signoff-eco1: eco1
+signoff-eco1: eco1-frozen
 	-signoff run signoff/$(ECO1_LEVEL).toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -k eco1-checks
 	grep -q '"verdict": "PASS"' $(SIGNOFF_REPORTS)/$(ECO1_LEVEL)/report.json

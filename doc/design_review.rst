@@ -6,8 +6,11 @@ that the plan and the interface specification now carry. Cycle 0 is the cycle
 in which a transfer is on the pins. A serious fault retires stale data, hangs
 retirement or misses a target. A minor one costs performance, margin or the
 meaning of a figure. Rows C1 to C8 come from the review of the revised clock
-plan and bank port budgets of release 1.1, and rows D1 to D4 from the review
-of the four-way derivative's plan.
+plan and bank port budgets of release 1.1, rows D1 to D4 from the review
+of the four-way derivative's plan, and rows E1 to E6 from the review of
+functional ECO 1 (CNT_FULL), whose reviewer also worked the ten cases of the
+change through the interface and found each of them to have one defined
+outcome.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +346,72 @@ of the four-way derivative's plan.
        derivative bank's sign-off layout keeps +17.9 ps on the test controls
        at SS (+8.6 ps at three ways), so the split stays as it is.
      - derivative bank sign-off run; ``make bank-side WAYS=4``
+   * - E1
+     - The plan started each new cell at the mean of the cells that it joins.
+       Between the intake (west) and the counters (east) that mean lies in
+       the keep-out's halo, so the first patch placed the new logic and 30 of
+       the 40 new flops in the 20 um channel below the keep-out, 50 um from
+       the counters, and its route began with 16,609 violations. All 32
+       counter flops hung on one leaf buffer at up to 47 um, and their scan
+       inputs came from flops on other leaves.
+     - serious
+     - Each new flop starts on its counterpart (CNT_FLUSH bit k, the refusal
+       step, the reply accept flag, pipe 0's valid), joins its counterpart's
+       clock leaf and follows it in its chain. Starts inside the keep-out's
+       hard blockage move to its edge, and the patch stops if the placer
+       moves a cell more than 20 um.
+     - ``make eco1`` log (FLW-1112 to FLW-1115); sign-off of
+       ``sendai_mob_eco1`` (slack, clocks, frozen); ``make eco1-scan-shift``
+   * - E2
+     - The plan named a bench patch that did not exist, and ``make
+       eco1-sources`` applied ``eco/tb.patch`` only where present, so the
+       released bench ran on the patched RTL. Its APB test expects PSLVERR at
+       0x030, and its model has eight counters, so CNT_FULL was checked by no
+       test.
+     - serious
+     - ``eco/tb.patch`` holds the model's ninth counter and a test of every
+       refusal reason and the review's cases, and the make file names it, so
+       a missing patch fails.
+     - ECO bench runs (``designs/sendai_mob_eco1.json``); CI's ECO bench
+   * - E3
+     - The frozen table's exceptions could not be written before a run: the
+       removed cells carry synthesis numbers, a clause for moved cells named
+       nothing, and the repair round's clock changes (column buffer sizes,
+       leaf swaps, own buffers) were left out.
+     - serious
+     - ``frozen_except.py`` writes the exceptions from the patch's list of
+       removed cells, the new flops and the repair round's list with
+       reasons, and ``rebuilt`` holds the committed copy to it. Goals bound
+       ``cells_resized`` and ``cells_moved``.
+     - ``frozen``, ``rebuilt`` and ``goals`` of the ECO's sign-off run
+   * - E4
+     - The interface did not say when a way counts as free. A record whose
+       set's last entry is cleared at the end of the record's cycle 2 (by a
+       flush of its cycle, a group retired two cycles earlier, or a replay)
+       is refused, and CNT_REFUSE and CNT_FULL count it, but the interface
+       gave no outcome.
+     - minor
+     - *Record intake* now says that a way is free when its entry is empty in
+       the record's cycle 2, and that an entry cleared at the end of that
+       cycle is not yet free.
+     - bench ``test=random`` and ``test=refusal`` at both configurations,
+       whose model takes the same rule
+   * - E5
+     - The interface gave PSLVERR for an address "not in the table", while
+       the table lists 0x030 for a design that the released ones are not,
+       and its reason 2 sentence named reasons 1 and 3 only.
+     - minor
+     - The text says "not mapped in that design", and names reasons 1, 3
+       and 4.
+     - bench ``test=apb`` (released designs: 0x030 gives PSLVERR; ECO
+       design: 0x034 does)
+   * - E6
+     - The plan changed the counters' clock gate enable to include the new
+       step, although a full-set step always comes with a refusal step of the
+       same cycle. The comparison cut the flops, so it counted the enable as
+       a changed pin and rebuilt its cone in the clock path.
+     - minor
+     - The gate's enable keeps the first eight counters' steps, so the gate
+       and its enable stay as released (78 changed pins).
+     - ``eco_diff.tcl`` status (78 pins, no clock gate pin); ``equiv`` of
+       the ECO's sign-off run; ECO bench counter checks

@@ -100,6 +100,15 @@ eco1-run:
 	$(ECO1_LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/sendai_mob/eco.tcl)
 	$(ECO1_LAYOUT_ORFS) do-6_report do-gds
 
+# The frozen table's exceptions from the ECO's records and the repair
+# round's list (repair_round.txt). Sign-off's rebuilt check holds the
+# committed copy to this one.
+.PHONY: eco1-frozen
+eco1-frozen: eco1
+	python3 flow/sendai_mob_eco1/frozen_except.py --removed $(ECO1_WORK)/eco1_removed.txt \
+	  --table $(ECO1_DIFF)/eco_patch.tsv --round flow/sendai_mob_eco1/repair_round.txt \
+	  --out $(ECO1_WORK)/sendai_mob_eco1.frozen.toml
+
 # OWN CHECKS OF THE ECO
 # The released levels' own scripts, pointed at the ECO's results: scan shift
 # through its lengthened chains, reset simulation of the patched RTL, flat

@@ -1,4 +1,5 @@
-include = ["signoff/sendai_mob_eco1.limits.toml", "signoff/sendai_mob.bumps.toml"]
+include = ["signoff/sendai_mob_eco1.limits.toml", "signoff/sendai_mob.bumps.toml",
+  "signoff/sendai_mob_eco1.frozen.toml"]
 design = "designs/sendai_mob_eco1.json"
 patience = 4
 
@@ -110,11 +111,16 @@ built = "build/sendai_mob/bumps.toml"
 
 # FUNCTIONAL ECO 1
 # The ECO starts from the released routed top (make top-eco) and may change
-# only what its plan lists (doc/plan.rst, Functional ECO 1).
+# only what its plan lists (doc/plan.rst, Functional ECO 1). The exceptions
+# and their reason are in the included frozen file, which make eco1 writes
+# from the ECO's records.
 [frozen]
 start = "build/sendai_mob/results/asap7/sendai_mob/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-include_except_here = true
+
+[[rebuilt]]
+committed = "signoff/sendai_mob_eco1.frozen.toml"
+built = "build/sendai_mob_eco1/sendai_mob_eco1.frozen.toml"
 
 # Goals set from the plan's estimate before the first sign-off run.
 [[goal]]
@@ -128,3 +134,11 @@ max = 900
 [[goal]]
 figure = "nets_rerouted"
 max = 1800
+
+[[goal]]
+figure = "cells_resized"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 30
