@@ -65,6 +65,7 @@ ECO1_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TOP_OUTLINE=$(TOP_OUTLINE)
 ECO1_INPUTS = $(TOP_KEYS)/eco.key $(ECO1_KEYS)/synth.key \
   flow/sendai_mob_eco1/eco_diff.tcl flow/sendai_mob_eco1/eco_cones.py flow/sendai_mob_eco1/eco_patch.tcl \
+  flow/sendai_mob_eco1/eco_remove.tcl \
   flow/sendai_mob/eco.tcl flow/sendai_mob/eco_extract.tcl \
   constraints/sendai_mob.flow.sdc constraints/sendai_mob.func.sdc
 ECO1_CHAINS = $(ECO1_WORK)/scan_chains_eco1.tsv
@@ -98,6 +99,8 @@ eco1-run:
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_init -threads $(TOP_CORES) -exit flow/sendai_mob/eco_extract.tcl
 	$(ECO1_LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/sendai_mob/eco.tcl)
+	ECO1_REMOVED=$(ECO1_WORK)/eco1_removed.txt \
+	  $(ECO1_LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/sendai_mob_eco1/eco_remove.tcl)
 	$(ECO1_LAYOUT_ORFS) do-6_report do-gds
 
 # The frozen table's exceptions from the ECO's records and the repair

@@ -174,8 +174,12 @@ foreach endpoint $endpoints {
 utl::info FLW 1110 "[llength $flops] flops and [llength $cells] logic cells added, [llength $endpoints] pins reconnected."
 
 # DEAD LOGIC
-# The released cones' cells that nothing reads any more are removed, back to
-# the flops, blocks and ports. Cells that unchanged logic still reads stay.
+# The released cones' cells that nothing reads any more are cut loose, back
+# to the flops, blocks and ports, and their nets go. Cells that unchanged
+# logic still reads stay. The cut cells keep their places through the repair
+# round and are removed after it (eco_remove.tcl): removed here, their
+# numbers went to the round's new buffers, and the round's router then found
+# a buffer with a NAND pin (DRT-0106, "Component pin wire6395/B not found").
 set removed {}
 set queue $released_nets
 while {[llength $queue]} {
@@ -205,23 +209,21 @@ while {[llength $queue]} {
   }
   set inputs {}
   foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [[$iterm getNet] getName]
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+      continue
     }
-  }
-  # The router's access points keep their pins by number, and a later cell
-  # that takes a freed number would inherit them (DRT-0106 in the repair
-  # round, "Component pin wire6395/B not found"), so they go first.
-  foreach iterm [$driver getITerms] {
-    $iterm clearPrefAccessPoints
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$pin_net getName]
+    }
+    $iterm disconnect
   }
   lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   lappend queue {*}$inputs
   lappend touched {*}$inputs
 }
-utl::info FLW 1111 "[llength $removed] cells of the released cones removed."
+utl::info FLW 1111 "[llength $removed] cells of the released cones cut loose for removal."
 set channel [open $::env(ECO1_REMOVED) w]
 puts $channel [join [lsort $removed] "\n"]
 close $channel
