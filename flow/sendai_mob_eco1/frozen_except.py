@@ -10,7 +10,9 @@ def read_lines(path):
 
 
 def quoted(names):
-    return ["  \"%s\"," % name.replace("\\", "\\\\") for name in names]
+    """Names as sign-off prints them: brackets without the database's escapes."""
+    plain = [name.replace("\\[", "[").replace("\\]", "]") for name in names]
+    return ["  \"%s\"," % name.replace("\\", "\\\\") for name in plain]
 
 
 def main():
