@@ -66,7 +66,7 @@
       "+test=replay",
       "+test=parity +sram_upset_write=3 +sram_upset_bit=2 +sram_upset_from_ns=50",
       "+test=parity_traffic +sram_upset_write=4 +sram_upset_bit=23 +sram_upset_from_ns=50",
-      "+test=apb",
+      "+test=apb,cnt_full",
       "+test=reset",
       "+test=reset_minimum +seed=3",
       "+test=cases"

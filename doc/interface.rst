@@ -335,8 +335,11 @@ with respect to traffic on the other ports. A counter read returns a snapshot
 taken in one ``clk`` cycle during the access. Counters count events of the
 cycles in which COUNT_EN is 1, wrap at 2^32 and clear only on ``rst_n``.
 Events are counted in the cycle in which they are decided: records at the
-reply, invalidations when taken, marks and parity errors at the lookup,
-replays at the L1D request, squashes at the result, flushes when taken.
+reply, invalidations and flushes in the cycle after they are taken, marks and
+parity errors at the lookup, replays at the L1D request, squashes at the
+result. COUNT_EN of that cycle decides whether an event counts. An
+invalidation taken in the last cycle before COUNT_EN falls to 0 is therefore
+not counted, while a record replied to in that cycle is.
 
 Resets
 ------

@@ -5,7 +5,7 @@
 ECO1_LEVEL = sendai_mob_eco1
 ECO1_DIR = build/sendai_mob_eco1
 ECO1_SOURCES = $(ECO1_DIR)/src
-ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_PATCHES = eco/rtl.patch eco/tb.patch
 
 .PHONY: eco1-sources
 

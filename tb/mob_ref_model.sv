@@ -181,6 +181,9 @@ package mob_ref_model_pkg;
     int               stops;
     int               cancels;
     int               refusals;
+    int               refusals_flushed;              // reason 2
+    int               refusals_disabled;             // reason 1 without reason 2
+    int               refusals_full;                 // reasons 3 and 4 alone
     int               marks_sent;
 
     function new();
@@ -213,6 +216,9 @@ package mob_ref_model_pkg;
       stops = 0;
       cancels = 0;
       refusals = 0;
+      refusals_flushed = 0;
+      refusals_disabled = 0;
+      refusals_full = 0;
       marks_sent = 0;
       checks_on = 0;
       clear_core_state();
@@ -783,6 +789,12 @@ package mob_ref_model_pkg;
           else begin
             count_event(CNT_REFUSE, 0);
             refusals++;
+            if (rec_flushed[s4][p])
+              refusals_flushed++;
+            else if (rec_disabled[s4])
+              refusals_disabled++;
+            else
+              refusals_full++;
           end
         end
 

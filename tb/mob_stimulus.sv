@@ -69,6 +69,7 @@ package mob_stimulus_pkg;
     int         flush_pct;
     addr_mode_t addr_mode;
     int         hot_sets;
+    bit         scale_hot_sets;       // hot_sets counted for three ways
     int         tag_pool;
     bit         quiet;
 
@@ -174,6 +175,7 @@ package mob_stimulus_pkg;
       flush_pct = 0;
       addr_mode = ADDR_RANDOM;
       hot_sets = 8;
+      scale_hot_sets = 0;
       tag_pool = 4;
       quiet = 0;
       retired_loads = 0;
@@ -289,8 +291,18 @@ package mob_stimulus_pkg;
           $display("ERROR cycle %0d: bench: no set with a free way in bank %0d", cycle, bank);
         return make_line(bank, set < 0 ? 0 : set, random_tag());
       end
-      bank = rng.below(BANKS);
-      set = rng.below(hot_sets);
+      // Scaled hot sets spread the records over BANKS * hot_sets * 3 / WAYS
+      // pairs of bank and set, so that sets fill about as often at every
+      // WAYS. Three ways keep the two draws of the unscaled pick.
+      if (scale_hot_sets && WAYS != 3) begin
+        int pair;
+        pair = rng.below((BANKS * hot_sets * 3 + WAYS / 2) / WAYS);
+        bank = pair % BANKS;
+        set = pair / BANKS;
+      end else begin
+        bank = rng.below(BANKS);
+        set = rng.below(hot_sets);
+      end
       tag = TAG_W'(64'h2_0000_1000 + 64'(rng.below(tag_pool)) * 64'h1_0000_0405);
       return make_line(bank, set, tag);
     endfunction

@@ -297,6 +297,7 @@ module sendai_mob_tb;
     if (model.checks_on && in.rst_n && in.flush_valid && out.ld_ready !== 1'b1)
       bench_error("bench: a flush presented while ld_ready is low");
 
+    check_core_release();
     model.step(in, out);
     if (scenario_mode)
       player.observe(in, out, cycle);
@@ -410,7 +411,59 @@ module sendai_mob_tb;
   always @(posedge rst_n)
     rst_rises.push_back($realtime);
 
-  // APB ready is low in every pclk cycle that begins with presetn low.
+  // RESET RELEASE
+  // A reset releases through a synchronizer and two reset stages, so its
+  // domain is still in reset at the first four rising edges of its clock
+  // that sample it high. No port may take a transfer at one of those edges.
+  localparam int RELEASE_EDGES = 4;
+  int          core_release_edges;           // clk edges since rst_n rose
+  int          apb_release_edges;            // pclk edges since presetn rose
+  bit          core_rise_seen;
+  bit          apb_answer_seen;
+  int          core_rise_low;
+  int          core_rise_high;
+  int          apb_answer_low;
+  int          apb_answer_high;
+  int          apb_releases;
+
+  always @(posedge clk)
+    if (!rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges++;
+
+  always @(posedge pclk)
+    if (!presetn)
+      apb_release_edges = 0;
+    else if (apb_release_edges < 1000)
+      apb_release_edges++;
+
+  always @(negedge rst_n)
+    core_rise_seen = 0;
+
+  always @(negedge presetn) begin
+    apb_answer_seen = 0;
+    apb_releases++;
+  end
+
+  // Called at the sample point, so the readies seen are those of the next edge.
+  function automatic void check_core_release();
+    if (!rst_n || core_rise_seen || !model.checks_on)
+      return;
+    if (ld_ready !== 1'b0 || l2_ready !== 1'b0 || ret_ready !== 1'b0) begin
+      if (core_release_edges + 1 <= RELEASE_EDGES)
+        bench_error($sformatf("readies high at clk edge %0d after rst_n rose, while the core domain is in reset",
+                              core_release_edges + 1));
+      core_rise_seen = 1;
+      if (core_release_edges + 1 < core_rise_low)
+        core_rise_low = core_release_edges + 1;
+      if (core_release_edges + 1 > core_rise_high)
+        core_rise_high = core_release_edges + 1;
+    end
+  endfunction
+
+  // APB ready is low in every pclk cycle that begins with presetn low, and
+  // no access completes at the first edges after presetn rises.
   task automatic apb_reset_monitor();
     bit low_at_edge;
     forever begin
@@ -419,6 +472,18 @@ module sendai_mob_tb;
       #(pclk_drive + pclk_sample);
       if (apb_checks_on && low_at_edge && !presetn && apb_pready)
         bench_error("apb_pready high while presetn is low");
+      if (apb_checks_on && presetn && !apb_answer_seen && apb_psel && apb_penable && apb_pready !== 1'b0) begin
+        if (apb_release_edges + 1 <= RELEASE_EDGES)
+          bench_error($sformatf("an APB access completes at pclk edge %0d after presetn rose, while the APB side is in reset",
+                                apb_release_edges + 1));
+        apb_answer_seen = 1;
+        if (apb_releases > 1) begin
+          if (apb_release_edges + 1 < apb_answer_low)
+            apb_answer_low = apb_release_edges + 1;
+          if (apb_release_edges + 1 > apb_answer_high)
+            apb_answer_high = apb_release_edges + 1;
+        end
+      end
     end
   endtask
 
@@ -964,6 +1029,7 @@ module sendai_mob_tb;
 
   task automatic random_profile(bit contended);
     traffic_mixed();
+    core.scale_hot_sets = 1;
     if (contended) begin
       core.hot_sets = 2;
       core.tag_pool = 3;
@@ -1513,6 +1579,23 @@ module sendai_mob_tb;
     new_load = core.alloc_plain();
     wait_cycles(8);
     retire_all();
+
+    // A FLUSH OF THE YOUNGEST LOAD WITH THE QUEUE NEARLY FULL
+    // The marked load sits 55 indices above the end of the flushed range.
+    // That end (130) has bit 6 clear, and a range end read 64 too high would
+    // reach the load and clear its conflict bit.
+    advance_to_index(185);
+    old_line = make_line(2, 23, tag_for(107));
+    old_load = core.alloc_line(1, old_line);
+    core.force_record(old_load);
+    wait_cycles(4);
+    core.force_inv(old_line);
+    wait_cycles(8);
+    for (int k = 0; k < 200; k++)
+      void'(core.alloc_plain());
+    core.force_flush(core.tail - 1);
+    wait_cycles(4);
+    retire_all();
     read_counters();
   endtask
 
@@ -1730,6 +1813,7 @@ module sendai_mob_tb;
     apb_read(12'h008);
     apb_read(12'h00C);
     apb_read(12'h030);
+    apb_read(12'h034);
     apb_read(12'h100);
     apb_read(12'hFFC);
     apb_write(12'h008, 32'hFFFF_FFFF, 4'hF);
@@ -1883,6 +1967,7 @@ module sendai_mob_tb;
     @(posedge pclk);
     @(posedge pclk);
     pulse_presetn(80.0);
+    apb_read(12'h034);
     apb_read(12'h018);
     wait_cycles(100);
     read_counters();
@@ -1895,6 +1980,7 @@ module sendai_mob_tb;
     repeat (3)
       @(posedge pclk);
     pulse_presetn(60.0);
+    apb_read(12'h034);
     apb_read(12'h000);
     core.quiet = 0;
     wait_cycles(200);
@@ -1954,9 +2040,11 @@ module sendai_mob_tb;
     join_none
     @(posedge pclk);
     pulse_presetn(60.0);
+    apb_write(12'h010, 32'h0, 4'hF);
     apb_read(12'h014);
     wait_cycles(250);
     pulse_both(40.0, 60.0);
+    apb_read(12'h038);
     apb_read(12'h014);
     wait_readies(100);
     wait_cycles(40);
@@ -2539,6 +2627,13 @@ module sendai_mob_tb;
     $display("NOTE loads retired %0d, replay results %0d (squashes %0d), flushes %0d, L1D reads %0d, APB accesses %0d (PSLVERR %0d, abandoned %0d)",
              core.retired_loads, core.results_seen, core.squashes_seen, core.flushes_sent, l1d.reads,
              apb_accesses, apb_errors_seen, apb_abandoned);
+    if (core_rise_high > 0)
+      $display("NOTE readies first high for clk edge %0d to %0d after rst_n rose", core_rise_low, core_rise_high);
+    if (apb_answer_high > 0)
+      $display("NOTE first APB completion after presetn rose at pclk edge %0d to %0d", apb_answer_low,
+               apb_answer_high);
+    $display("NOTE refusals %0d: flush %0d, table disabled %0d, no free way %0d", model.refusals,
+             model.refusals_flushed, model.refusals_disabled, model.refusals_full);
     if (core.held_seen != 0)
       $display("NOTE groups held while ret_ready was low %0d, of which cancelled when taken %0d", core.held_seen,
                core.held_cancels);
@@ -2608,6 +2703,15 @@ module sendai_mob_tb;
     window_invalidations = 0;
     window_retired = 0;
     last_out = '0;
+    core_release_edges = 1000;
+    apb_release_edges = 1000;
+    core_rise_seen = 1;
+    apb_answer_seen = 1;
+    core_rise_low = 1000;
+    core_rise_high = 0;
+    apb_answer_low = 1000;
+    apb_answer_high = 0;
+    apb_releases = 0;
 
     // RUN SETTINGS
     if (!$value$plusargs("test=%s", test_name))
