@@ -161,3 +161,12 @@ eco1-handoff: bank-views eco1
 
 eco1-handoff-fault:
 	$(ECO1_SUB) handoff-fault $(ECO1_HANDOFF)
+
+# PICTURE
+# The ECO's routed top with every cell that the ECO added in red.
+.PHONY: eco1-picture
+eco1-picture:
+	ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_START_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  ECO1_MARKS=$(ECO1_WORK)/new_cells.txt openroad -no_init -exit flow/sendai_mob_eco1/new_cells.tcl
+	MARKS=$(ECO1_WORK)/new_cells.txt ROUTING=1 scripts/layout_picture.sh $(ECO1_RESULTS)/6_final.odb \
+	  runs/$(ECO1_LEVEL)_routed.png 1400 700 $(abspath $(TOP_BANK_LEF))

@@ -416,7 +416,11 @@ foreach flop $flops {
 # SCAN
 # A new flop follows its counterpart in the counterpart's chain, or comes
 # before it where the counterpart ends its chain, so that chain ports, end
-# cells and pin order stay.
+# cells and pin order stay. Each clk chain takes the same even number of new
+# flops (8 for 40 flops and five chains), so that the chains stay within one
+# flop of each other and each keeps its polarity end to end with its
+# released end cell. A flop whose counterpart's chain is full follows the
+# nearest flop of a chain that has room.
 set chains [dict create]
 set first_inverted [dict create]
 set chain_rows [dict create]
@@ -434,19 +438,17 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-foreach flop $flops {
-  lassign $flop name
-  set inst [dict get $new_insts $name]
-  set twin [dict get $counterparts $name]
-  if {![dict exists $chain_of [$twin getName]]} {
-    utl::error FLW 1122 "The counterpart [$twin getName] of $name is on no chain."
-  }
-  set chain [dict get $chain_of [$twin getName]]
+set clk_chains [lmap chain [dict keys $chains] {expr {[lindex [dict get $chain_rows $chain] 2] eq "clk" ? $chain : [continue]}}]
+set quota [expr {int(ceil(double([llength $flops]) / [llength $clk_chains]))}]
+incr quota [expr {$quota % 2}]
+set added [dict create]
+foreach chain $clk_chains {
+  dict set added $chain 0
+}
+
+proc insert_after {inst chain index} {
+  global block chains chain_of touched added
   set members [dict get $chains $chain]
-  set index [lsearch -exact $members [$twin getName]]
-  if {$index == [llength $members] - 1} {
-    incr index -1
-  }
   set previous [$block findInst [lindex $members $index]]
   set next [$block findInst [lindex $members [expr {$index + 1}]]]
   set next_si [$next findITerm SI]
@@ -462,8 +464,55 @@ foreach flop $flops {
   lappend touched [$net getName] [[$output getNet] getName]
   dict set chains $chain [linsert $members [expr {$index + 1}] [$inst getName]]
   dict set chain_of [$inst getName] $chain
+  dict incr added $chain
   utl::info FLW 1115 "[$inst getName] stitched into chain $chain after [$previous getName]."
 }
+
+foreach flop $flops {
+  lassign $flop name
+  set inst [dict get $new_insts $name]
+  set twin [dict get $counterparts $name]
+  if {![dict exists $chain_of [$twin getName]]} {
+    utl::error FLW 1122 "The counterpart [$twin getName] of $name is on no chain."
+  }
+  set chain [dict get $chain_of [$twin getName]]
+  if {[dict exists $added $chain] && [dict get $added $chain] < $quota} {
+    set members [dict get $chains $chain]
+    set index [lsearch -exact $members [$twin getName]]
+    if {$index == [llength $members] - 1} {
+      incr index -1
+    }
+    insert_after $inst $chain $index
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance inf
+  foreach chain $clk_chains {
+    if {[dict get $added $chain] >= $quota} {
+      continue
+    }
+    set members [dict get $chains $chain]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      lassign [[$block findInst [lindex $members $index]] getLocation] other_x other_y
+      set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$d < $distance} {
+        set best [list $chain $index]
+        set distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1123 "No clk chain has room for $name."
+  }
+  insert_after $inst {*}$best
+}
+dict for {chain count} $added {
+  if {$count % 2} {
+    utl::error FLW 1124 "Chain $chain took $count new flops, which would invert it end to end."
+  }
+}
+utl::info FLW 1125 "New flops per clk chain: $added."
 
 set channel [open $::env(ECO1_CHAINS_OUT) w]
 puts $channel $header
