@@ -17,12 +17,11 @@
  
    // PORT BUNDLES
    typedef struct packed {
-@@ -345,6 +346,13 @@
+@@ -345,6 +346,12 @@
        end
      endfunction
  
-+    // Takes a counter's value from a reading, after a CTRL write whose cycle
-+    // the bench could not place.
++    // Sets a counter after a CTRL write whose cycle the bench could not place.
 +    function void set_counter(int counter, bit [31:0] value);
 +      count_early[counter] = value;
 +      count_late[counter] = value;
@@ -31,7 +30,7 @@
      // A counter read is right when its value was held in some cycle of the access.
      function bit counter_read_ok(int counter, bit [31:0] value, longint first, longint last);
        for (longint c = first - 2; c <= last + 2; c++) begin
-@@ -793,8 +801,10 @@
+@@ -793,11 +800,20 @@
                refusals_flushed++;
              else if (rec_disabled[s4])
                refusals_disabled++;
@@ -43,6 +42,32 @@
            end
          end
  
++      // INVALIDATION AND FLUSH CYCLE 1: COUNTS
++      // Both count in the cycle after they are taken, by COUNT_EN of that cycle.
++      if (inv_valid[s1])
++        count_event(CNT_INV, 0);
++      if (flush_valid[s1])
++        count_event(CNT_FLUSH, 0);
++
+       // FLUSH CYCLE 1
+       if (flush_valid[s1])
+         for (int i = 0; i < LQ; i++)
+@@ -897,7 +913,6 @@
+       if (in.l2_valid) begin
+         inv_valid[s0] = 1;
+         inv_line[s0] = in.l2_line;
+-        count_event(CNT_INV, 0);
+       end
+       if (in.flush_valid) begin
+         if (in.flush_count == 0 || in.flush_count > 256)
+@@ -905,7 +920,6 @@
+         flush_valid[s0] = 1;
+         flush_first[s0] = in.flush_index;
+         flush_count[s0] = in.flush_count;
+-        count_event(CNT_FLUSH, 0);
+       end
+       if (in.ret_valid && ret_ready_now) begin
+         if (in.ret_count == 0 || in.ret_count > SLOTS)
 --- a/tb/sendai_mob_tb.sv
 +++ b/tb/sendai_mob_tb.sv
 @@ -164,6 +164,8 @@
@@ -80,7 +105,7 @@
      if (resume_traffic)
        core.quiet = 0;
      @(posedge pclk);
-@@ -1922,6 +1927,438 @@
+@@ -1922,6 +1927,451 @@
      read_counters();
    endtask
  
@@ -175,9 +200,10 @@
 +    bit [31:0] window_high [WINDOW][COUNTERS];
 +    bit error, abandoned;
 +    int burst_count;
-+    longint window_first, window_last, common_first, common_last;
++    longint window_first, window_last, stop;
 +    longint held_first [COUNTERS];
 +    longint held_last [COUNTERS];
++    int burst_counters [3] = '{CNT_REFUSE, CNT_FULL, CNT_INV};
 +    traffic_off();
 +    l1d.match_pct = 100;
 +    counters_unsynced = 0;
@@ -350,10 +376,12 @@
 +    // COUNT_EN WRITTEN TO 0 DURING A BURST
 +    // The cycle in which a CTRL write takes effect is free within the access,
 +    // so the bench cannot place it. Instead every cycle of the access carries
-+    // the reply of a full-set refusal and a taken invalidation, and the
-+    // counters read afterwards must all hold the values of one cycle of the
-+    // access. The model counts until the access completes and then takes
-+    // the counters from that reading.
++    // the reply of a full-set refusal and a taken invalidation. The model
++    // counts each event in its own counting cycle, an invalidation in the
++    // cycle after it is taken, until the access completes. Every counter read
++    // afterwards must then hold the model's count of the one cycle after
++    // which counting stopped. CNT_FULL is read first to find that cycle, and
++    // the model is set to its counts there before it checks all nine reads.
 +    burst_on = 1;
 +    fork
 +      refusal_burst(1);
@@ -374,15 +402,37 @@
 +        window_high[int'(c - window_first)][k] = model.history_high[int'(c % HISTORY)][k];
 +      end
 +    for (longint c = window_first + 1; c <= window_last; c++)
-+      if (window_low[int'(c - window_first)][CNT_FULL] - window_low[int'(c - window_first - 1)][CNT_FULL] != 1)
-+        bench_error($sformatf("bench: no full-set refusal counted in cycle %0d of the CTRL write", c));
++      foreach (burst_counters[j]) begin
++        int k;
++        int w;
++        k = burst_counters[j];
++        w = int'(c - window_first);
++        if (window_low[w][k] - window_low[w - 1][k] != 1 || window_low[w][k] != window_high[w][k])
++          bench_error($sformatf("bench: %s does not count exactly one event in cycle %0d of the CTRL write",
++                                counter_names[k], c));
++      end
 +    wait_cycles(24);
 +    burst_on = 0;
 +    wait_cycles(8);
 +    first = burst_first;
 +    wait_idle(400);
 +    wait_cycles(6);
++
++    // the last counting cycle with COUNT_EN at 1
 +    counters_unsynced = 1;
++    apb_transfer(0, 12'h030, 32'h0, 4'h0, rdata, error, abandoned, 0);
++    counters_unsynced = 0;
++    stop = -1;
++    for (longint c = window_first; c <= window_last; c++)
++      if (!error && !abandoned && rdata == window_low[int'(c - window_first)][CNT_FULL])
++        stop = c;
++    if (stop < 0)
++      bench_error($sformatf("after COUNT_EN fell, CNT_FULL reads %0d (PSLVERR %b), held in no cycle from %0d to %0d",
++                            rdata, error, window_first, window_last));
++    else
++      for (int k = 0; k < COUNTERS; k++)
++        model.set_counter(k, window_low[int'(stop - window_first)][k]);
++    counters_unsynced = stop < 0;
 +    read_counter_values();
 +    counters_unsynced = 0;
 +    // the cycles whose counts each counter holds
@@ -397,28 +447,16 @@
 +          held_last[k] = c;
 +        end
 +    end
-+    common_first = window_first;
-+    common_last = window_last;
 +    for (int k = 0; k < COUNTERS; k++) begin
 +      if (held_first[k] < 0)
 +        bench_error($sformatf("after COUNT_EN fell, %s reads %0d, held in no cycle from %0d to %0d",
 +                              counter_names[k], counter_values[k], window_first, window_last));
-+      else begin
-+        if (held_first[k] > common_first)
-+          common_first = held_first[k];
-+        if (held_last[k] < common_last)
-+          common_last = held_last[k];
-+      end
++      else if (stop >= 0 && (stop < held_first[k] || stop > held_last[k]))
++        bench_error($sformatf("after COUNT_EN fell, %s holds the count of cycles %0d to %0d and CNT_FULL that of cycle %0d: the counters stopped after different counting cycles",
++                              counter_names[k], held_first[k], held_last[k], stop));
 +    end
-+    if (held_first[CNT_FULL] != held_last[CNT_FULL] || held_first[CNT_FULL] != held_first[CNT_REFUSE] ||
-+        held_last[CNT_FULL] != held_last[CNT_REFUSE])
-+      bench_error($sformatf("after COUNT_EN fell, CNT_FULL holds the count of cycles %0d to %0d, CNT_REFUSE of %0d to %0d",
-+                            held_first[CNT_FULL], held_last[CNT_FULL], held_first[CNT_REFUSE], held_last[CNT_REFUSE]));
-+    else if (common_first > common_last)
-+      bench_error($sformatf("after COUNT_EN fell, CNT_FULL and CNT_REFUSE hold the count of cycle %0d, CNT_INV of cycles %0d to %0d: the counters stopped in different cycles",
-+                            held_first[CNT_FULL], held_first[CNT_INV], held_last[CNT_INV]));
-+    else
-+      $display("NOTE COUNT_EN fell after cycle %0d, in a CTRL write from cycle %0d to %0d", common_first,
++    if (stop >= 0)
++      $display("NOTE counting stopped after cycle %0d, in a CTRL write from cycle %0d to %0d", stop,
 +               window_first + 2, window_last + 1);
 +    for (int k = 0; k < COUNTERS; k++)
 +      model.set_counter(k, counter_values[k]);
@@ -519,7 +557,7 @@
    // EACH RESET ALONE IN MID-TRAFFIC, AND TRANSFERS IN THE FIRST READY CYCLE
    task automatic test_reset();
      traffic_mixed();
-@@ -2690,6 +3127,9 @@
+@@ -2690,6 +3140,9 @@
      apb_checks_on = 0;
      apb_owned = 0;
      ctrl_uncertain = 0;
@@ -529,7 +567,7 @@
      ctrl_option = '0;
      apb_accesses = 0;
      apb_errors_seen = 0;
-@@ -2755,24 +3195,38 @@
+@@ -2755,24 +3208,38 @@
      join_none
  
      initial_reset();
