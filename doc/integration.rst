@@ -424,6 +424,27 @@ The test controls are ``test_mode`` and ``scan_en``. They reach every clock
 gate and every scan flop of the bank through buffer trees, so their setup
 constraints are positive.
 
+Functional ECO 1
+----------------
+
+The design of functional ECO 1 (level ``sendai_mob_eco1``) is the released
+three-way top with the register CNT_FULL at 0x030 added on its routed
+database. For chip integration it changes the following, and nothing else.
+
+* Ports, pins, pin order, outline, the bank and its views are those of the
+  released top, and the frozen table of its sign-off run holds them so.
+* 0x030 reads CNT_FULL instead of completing with PSLVERR. Software that
+  probes for it can tell the two designs apart this way.
+* The five ``clk`` chains of the top each grow by eight flops, to 273 and
+  274 flops (chains 48 and 50 to 273, chains 49, 51 and 52 to 274), and keep
+  their polarity end to end. The ECO writes its chain file
+  (``build/sendai_mob_eco1/scan_chains_eco1.tsv``), and a test program must
+  be made from that file, not from the released one. Chain 53 is unchanged.
+* The hand-off views of the ECO's top come from ``make eco1-handoff`` into
+  ``build/handoff_eco1/``, with the released bank's views beside them.
+* Timing, power and drop at the ports stay within the released figures
+  (``runs/sendai_mob_eco1.rst``).
+
 What is open
 ------------
 
