@@ -735,6 +735,6 @@ except = [
   "u_intake.reply_full_q[0]_reg",
   "u_intake.reply_full_q[1]_reg",
   "u_intake.reply_full_q[2]_reg",
-  # clock buffer resized by the repair round to bring the bank clock pins back within 7.1 ps, after the patch route moved trunk wires (1)
+  # column buffer of the bank clock trunk resized by the repair round to bring the bank clock pins back within 7.1 ps (7.0 ps in the release build), after the patch route moved trunk wires (1)
   "clk_trunk_column_2",
 ]
