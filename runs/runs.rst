@@ -68,6 +68,9 @@ top, WAYS 4, HB for hold 351723f routed, ECO  +27.7    0        +7.2      0     
 top, WAYS 3, HB for hold 351723f routed, ECO  +25.0    0        +10.2     0        0       1,771 um2 cells; IR 1.41%; PASS
 release 1.2, WAYS 3      5f4667d routed, ECO  +25.0    0        +10.2     0        0       clean checkout; PASS, --release
 release 1.2, WAYS 4      5f4667d routed, ECO  +27.7    0        +7.2      0        0       clean checkout; PASS, --release
+release 1.3, released   87d31b1 routed, ECO  +25.0    0        +10.2     0        0       clean build; PASS, --release PASS
+ECO 1, first build      4072541 routed, ECO1 +24.3    0        +10.0     0        0       chains 51, 52 odd; goal missed; FAIL
+ECO 1, release          68164cc routed, ECO1 +23.4    0        +7.0      0        0       1,812 um2 cells; OPEN (nets_rerouted)
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -112,6 +115,9 @@ Records
   stage by stage, and setup repair on extracted wires in the ECO.
 * ``sendai_mob_bank_trunk.rst``: the bank clock trunk built and balanced for
   the extracted wires, and the spread check.
+* ``sendai_mob_eco1.rst``: functional ECO 1 (CNT_FULL) on the released
+  top, its runs, and the figures before and after.
+* ``sendai_mob_release_1_3.rst``: the release 1.3 build.
 * ``sendai_mob_w4.rst``: the builds of the four-way derivative, and the ECO
   changes that closed its top.
 * ``sendai_mob_release_1_2.rst``: release 1.2 from a clean checkout, both

@@ -74,12 +74,69 @@ before the last route.
 Final build
 -----------
 
-@@FINAL@@
+Run 7 is the release build's ECO stage (``make eco1`` at 68164cc, 10
+threads, 1,493 s). Each clk chain took eight new flops, and every route
+ended with no violation::
+
+   [INFO FLW-1111] 690 cells of the released cones cut loose for removal.
+   [INFO FLW-1112] 1020 new cells legalized, at most 17.9 um from their start (eco1_19022).
+   [INFO FLW-1125] New flops per clk chain: 48 8 49 8 50 8 51 8 52 8.
+   [INFO FLW-0981] 1 column buffers resized took the bank clock pins from 11.9 to 7.0 ps apart: ...
+   [INFO FLW-0978] 11 cells added or resized by the slew and load repair.
+   [INFO FLW-0972] 18 cells added by hold repair.
+   [INFO FLW-1132] 690 cut cells removed.
+
+The patch's route began with 11,890 violations and the round's with 483.
+``signoff run signoff/sendai_mob_eco1.toml --record`` (b38e269) passed 30
+checks and left the goal ``nets_rerouted`` open::
+
+   PASS  frozen       7 of 7 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 31 s
+   PASS  slack        33 of 33 items passed, 27 s
+   PASS  drc          3 of 3 items passed, 823 s
+   OPEN  goals        8 of 9 items passed, 0 s
+           fail nets_rerouted: 9677 (at most 1800)
+   SIGNOFF OPEN sendai_mob_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, faults, record
+
+``frozen`` found 690 removed cells and 41 clock-tree changes, every one of
+them listed, and no other change to ports, pins, pin order, outline,
+placement or clock tree. ``equiv`` proved the routed netlist against the
+patched RTL's synthesis. The ECO bench passed its 16 runs, coverage 538 of
+538 lines and 143 of 143 branches, and 30 of 30 mutants (20 of 20 in control
+logic). ``make eco1-checks`` passed: scan shift through all 54 chains of the
+ECO's netlist, the reset simulation of the patched RTL, flat timing with the
+released bank in both modes at both corners (inside every bank +15.5 ps
+setup and +11.3 ps hold), the bank clock pins within 7.4, 4.8 and 5.6 ps at
+SS, TT and FF, the floorplan check with chains of 273 and 274 flops, each
+even end to end, and the target check (SLVT 2.5% of all levels, drop 1.41%
+at the top and 1.68% with the bank).
 
 Before and after
 ----------------
 
-@@TABLE@@
+Sign-off figures, the released top of the same build against the ECO's
+(SS for setup, FF for hold, TT for slew and power):
+
+============================== ==================== ====================
+figure                         released top         ECO 1
+============================== ==================== ====================
+cells added / removed          --                   1,049 / 690
+cells resized / moved          --                   1 / 0
+nets rerouted                  --                   9,677
+placed cells                   14,083               14,442
+worst setup                    +25.0 ps             +23.4 ps
+worst hold                     +10.2 ps             +7.0 ps
+clock slew at TT               39.5 ps              43.0 ps
+bank clock pins apart, SS      7.6 ps               7.4 ps
+replies group, top's setup     +64.5 ps             +25.2 ps
+power at the workload, TT      142.5 mW             142.6 mW
+IR drop                        1.41%                1.41%
+clk chain lengths              265, 266             273, 274
+============================== ==================== ====================
+
+The hold margin fell by 3.2 ps and the replies group's setup on the top's
+side by 39.3 ps. The cause was not traced. The new full-set logic reads the
+banks' accept nets, which is the likely one.
 
 What is open or was not checked
 -------------------------------

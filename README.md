@@ -13,55 +13,65 @@ value-replay unit, the flush and an APB4 register port.
 
 ![Routed top: eight banks in two rows with the M6/M7 grid over them, the spine logic between the rows, the process-monitor keep-out above bank column 1](doc/layout_small.png)
 
-Release 1.2 (tag `v1.2`, commit 5f4667d) is **signed off** in both
-configurations: the released three-way design (`WAYS` = 3, 24 SRAMs, levels
-`mob_bank` and `sendai_mob`) and the four-way derivative that the
-specification plans (`WAYS` = 4, 32 SRAMs, levels `mob_bank_w4` and
-`sendai_mob_w4`). All four levels give `SIGNOFF PASS`, also with
-`signoff run --release`, and every own script passes, flat timing included,
-on a clean checkout with an empty build folder (`runs/sendai_mob_release_1_2.rst`).
-The derivative's routed top is pictured in `runs/sendai_mob_w4_routed.png`.
-Releases 1.1 (tag `v1.1`, c9b23bb) and 1.0 (tag `v1.0`, 7656ee1) are
-described under Release.
+Release 1.3 (tag `v1.3`) adds functional ECO 1 to the released three-way
+design: the read-only counter CNT_FULL at 0x030, made as a change on the
+released routed top and signed off as its own level `sendai_mob_eco1`
+(`runs/sendai_mob_eco1.rst`). The released levels `mob_bank` and
+`sendai_mob` are **signed off** (`SIGNOFF PASS`, also with `--release`).
+The ECO level is **not signed off**: every check of the specification
+passes, with its frozen table, but the project's own goal on rerouted nets
+(9,677 against the plan's 1,800) is missed and stands in `signoff/pending`,
+so the level gives `SIGNOFF OPEN` and its `--release` run fails. The
+four-way derivative (`WAYS` = 4, levels `mob_bank_w4` and `sendai_mob_w4`)
+stays as released in 1.2 (tag `v1.2`, 5f4667d); its function checks pass
+again with this release's bench. The ECO's routed top, with its new cells in
+red, is `runs/sendai_mob_eco1_routed.png`, and the derivative's
+`runs/sendai_mob_w4_routed.png`. Releases 1.2, 1.1 and 1.0 are described
+under Release.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. Every figure is from the release build of
-5f4667d (`make signoff`, and `make signoff WAYS=4` for the derivative), whose
-sign-off figures equal those that the working builds wrote with
-`signoff run --record` into `runs/signoff.csv` (working builds with the
-same stage inputs: both banks rebuilt at bf2d59e, both tops' ECO at
-351723f).
+model, so they are estimates. The three-way and four-way columns are from
+the release build of 5f4667d (`make signoff`, and `make signoff WAYS=4` for
+the derivative), whose sign-off figures equal those that the working builds
+wrote with `signoff run --record` into `runs/signoff.csv` (working builds
+with the same stage inputs: both banks rebuilt at bf2d59e, both tops' ECO at
+351723f). The three-way levels were built again for release 1.3 from an
+empty folder and gave the same figures. The ECO column is from the release
+1.3 build (ECO stage at 68164cc, sign-off with `--record` at b38e269), on
+the released bank.
 
-| target | specification | three ways, 24 SRAMs | four ways, 32 SRAMs | run |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +25.0 ps, hold +10.2 ps (FF) | bank: setup +8.5 ps, hold +13.8 ps; top: setup +27.7 ps, hold +7.2 ps (FF) | both levels' sign-off runs |
-| scan shift at 100 MHz | no miss | passes at both levels | passes at both levels | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_out hold +23.8 ps, replies setup +42.8 ps); inside every bank +9.4 ps setup, +14.3 ps hold | `make flat-timing` in `make signoff` |
-| bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 5.0 / 4.1 / 3.6 ps | `make bank-clock-spread` in `make signoff` |
-| record throughput | 3,000 per kcycle | 3,000 | 3,000 | `signoff run` bench, both levels |
-| invalidation throughput | 1,000 per kcycle | 1,000 | 1,000 | as above |
-| retirement throughput | 4,000 per kcycle | 4,000 | 4,000 | as above |
-| record to reply | at most 5 cycles | 4 cycles, checked on every record | 4 cycles | all bench runs |
-| invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
-| size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604) | 233,763 (8 x 27,737 + 11,867), 39,763 over the estimate | `make bank-synth top-synth` (0a847d6; 427fecc and 73db9ba with `WAYS=4`) |
-| size, all levels routed | reported beside it | 174,163 (8 x 20,010 + 14,083) | 229,376 (8 x 26,850 + 14,576) | `make check-targets` |
-| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um | 441 x 220.5 um (97,240.5 um²); bank 95.04 x 78.03 um | `doc/plan.rst`; `goals` of every sign-off run |
-| channels between banks | at most 12 um | 10 um | 9.984 to 10.032 um | `make check-final` |
-| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | in place | `make check-final` |
-| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | bank 3.4%, top 18.9%, all levels 4.4% | `make check-targets` |
-| layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | as specified | floorplan checks; `routing` of the sign-off runs |
-| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 0.27%, top 1.47% (1.74% together) | sign-off runs; `make check-targets` |
-| clock slew at TT | at most 60 ps | bank 42.1 ps, top 39.5 ps | bank 33.3 ps, top 50.2 ps | sign-off runs |
-| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | both levels clean (207 of the top's 1,035 windows) | sign-off runs |
-| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | top 185.1 mW, bank 22.01 mW | sign-off runs |
-| RTL coverage of the bench | 90% of lines and branches | 100% / 100% at both levels | 100% / 100% at both levels | sign-off runs; CI for three ways |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 and 20, top 30 and 20 | bank 30 and 20, top 30 and 19 | sign-off runs |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level | none at either level | `make reset-x`, in CI at both configurations |
-| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | 6 bank and 54 top chains | `make scan-shift-bank scan-shift-top` on the routed netlists |
-| top's hold cells at the tree stage (project target) | at most 1,200 | 893 | 927 (907 on the bank of 427fecc) | tree stage's log (RSZ-0032) in the release build |
-| hand-off views | every view reads back | 15 views | 15 views | `make handoff` |
+| target | specification | three ways, 24 SRAMs | four ways, 32 SRAMs | ECO 1, three ways | run |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +25.0 ps, hold +10.2 ps (FF) | bank: setup +8.5 ps, hold +13.8 ps; top: setup +27.7 ps, hold +7.2 ps (FF) | bank as released; top: setup +23.4 ps, hold +7.0 ps (FF, func and shift) | both levels' sign-off runs |
+| scan shift at 100 MHz | no miss | passes at both levels | passes at both levels | passes | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_out hold +23.8 ps, replies setup +42.8 ps); inside every bank +9.4 ps setup, +14.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.6 ps, replies setup +25.2 ps); inside every bank +15.5 ps setup, +11.3 ps hold | `make flat-timing` in `make signoff` |
+| bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 5.0 / 4.1 / 3.6 ps | 7.4 / 4.8 / 5.6 ps | `make bank-clock-spread` in `make signoff` |
+| record throughput | 3,000 per kcycle | 3,000 | 3,000 | 3,000 | `signoff run` bench, both levels |
+| invalidation throughput | 1,000 per kcycle | 1,000 | 1,000 | 1,000 | as above |
+| retirement throughput | 4,000 per kcycle | 4,000 | 4,000 | 4,000 | as above |
+| record to reply | at most 5 cycles | 4 cycles, checked on every record | 4 cycles | 4 cycles | all bench runs |
+| invalidation to a group that sees its mark | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | bench run `test=ordering`; pipeline model |
+| size, all levels synthesized | about 194,000 cells | 180,140 (8 x 21,067 + 11,604) | 233,763 (8 x 27,737 + 11,867), 39,763 over the estimate | 180,440 (8 x 21,067 + 11,904) | `make bank-synth top-synth` (0a847d6; 427fecc and 73db9ba with `WAYS=4`) |
+| size, all levels routed | reported beside it | 174,163 (8 x 20,010 + 14,083) | 229,376 (8 x 26,850 + 14,576) | 174,522 (8 x 20,010 + 14,442) | `make check-targets` |
+| die outline, frozen | 2:1 rectangle from 54% bank utilization | 394 x 197 um (77,618 um²); bank 84.51 x 67.50 um | 441 x 220.5 um (97,240.5 um²); bank 95.04 x 78.03 um | as released (frozen table) | `doc/plan.rst`; `goals` of every sign-off run |
+| channels between banks | at most 12 um | 10 um | 9.984 to 10.032 um | as released | `make check-final` |
+| keep-out | 30 x 24 um at 35% / 55%, 4 um halo, no M1-M4 | in place | in place | in place | `make check-final` |
+| SLVT share | at most 32% of cells | bank 1.5%, top 12.6%, all levels 2.4% | bank 3.4%, top 18.9%, all levels 4.4% | top 13.7%, all levels 2.5% | `make check-targets` |
+| layers | bank M1-M5, top M1-M7, M8-M9 power | as specified | as specified | as specified | floorplan checks; `routing` of the sign-off runs |
+| static IR drop per rail | 2.5%, shared as bank 0.5% and top 2.0% | bank 0.27%, top 1.41% (1.68% together) | bank 0.27%, top 1.47% (1.74% together) | top 1.41% (1.68% together) | sign-off runs; `make check-targets` |
+| clock slew at TT | at most 60 ps | bank 42.1 ps, top 39.5 ps | bank 33.3 ps, top 50.2 ps | top 43.0 ps | sign-off runs |
+| DRC, LVS | clean | both levels clean; the deck samples windows (160 of the top's 800) | both levels clean (207 of the top's 1,035 windows) | clean (160 of 800 windows) | sign-off runs |
+| power at the workload, TT | reported | top 142.5 mW, bank 16.72 mW | top 185.1 mW, bank 22.01 mW | top 142.6 mW | sign-off runs |
+| RTL coverage of the bench | 90% of lines and branches | 100% / 100% at both levels | 100% / 100% at both levels | 100% / 100% | sign-off runs; CI for three ways |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 30 and 20, top 30 and 20 | bank 30 and 20, top 30 and 20 with the bench of 1.3 (19 of 20 in 1.2) | top 30 and 20 | sign-off runs; `--only function` runs of the derivative at 1dccfaf |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level | none at either level | none | `make reset-x`, in CI at both configurations |
+| scan shift through every chain | every chain shifts | 6 bank and 54 top chains | 6 bank and 54 top chains | 54 top chains, clk chains of 273 and 274 flops | `make scan-shift-bank scan-shift-top` on the routed netlists |
+| top's hold cells at the tree stage (project target) | at most 1,200 | 893 | 927 (907 on the bank of 427fecc) | the released tree | tree stage's log (RSZ-0032) in the release build |
+| hand-off views | every view reads back | 15 views | 15 views | 15 views | `make handoff` |
+| ECO frozen table (`sendai_mob_eco1`) | ports, pins, pin order, outline, placement and clock tree as released, listed changes only | -- | -- | passes: 690 cells removed, 41 clock-tree changes (40 new flops, 1 trunk buffer), all listed | ECO's sign-off run |
+| ECO size against the plan's goals | cells added at most 1,200, removed at most 900, nets rerouted at most 1,800 | -- | -- | 1,049 added, 690 removed, 1 resized, 0 moved; **9,677 nets rerouted, missed** (`signoff/pending`) | ECO's sign-off run |
 
 ## Status
 
@@ -73,6 +83,39 @@ levels to GDS with its floorplan, pin, power-grid, scan, clock-tree, routing
 and ECO scripts, and the hand-off: views (`make handoff`), bank port budgets
 (`doc/budgets.rst`), generated pin tables (`doc/pins_*.csv`,
 `make pin-order`) and integration notes (`doc/integration.rst`).
+
+Since release 1.2 (functional ECO 1 and the review of 1.2):
+
+- CNT_FULL is added as an ECO on the released top's routed database. The RTL
+  and bench changes are patches (`eco/rtl.patch`, `eco/tb.patch`) that
+  `make eco1-sources` applies to copies, so `rtl/`, `tb/`, `constraints/`
+  and the released flow scripts still rebuild the released databases. `make
+  eco1` synthesizes the patched RTL with the released script, finds the 78
+  changed pins by an equivalence proof with the flops cut, copies their
+  980-cell cones and 40 flops into the routed top, places each new flop on
+  the released flop that does the same job, clocks and stitches it beside
+  that flop (eight to each clk chain), routes, runs the released ECO round
+  on the extracted wires and removes the 690 cells that nothing reads
+  (plan section *Functional ECO 1*, review rows E1 to E6, run record
+  `runs/sendai_mob_eco1.rst`). The level's `[frozen]` exceptions are written
+  from the ECO's own records and held to the committed copy.
+- The four-way bank offset (about 15 ps further ahead than planned) was
+  traced to the tree stage's wire estimate for the trunk, which runs mostly
+  on M6 and extracts about a third lighter than the M5 figure the tree stage
+  uses (derivative run record, *Bank offset on extracted wires*). The fix,
+  a measured offset step in the ECO round, waits for the derivative's next
+  build.
+- The bench checks each domain's reset release (no port transfer at the
+  first four clock edges after a reset is sampled high), which catches the
+  four-way APB synchronizer mutant (20 of 20 control mutants), and scales
+  the random test's hot sets with `WAYS` (2,754 and 2,756 full-set refusals
+  in `test=random` at three and four ways). These bench changes apply to
+  both configurations, whose function checks passed again with them.
+- The four-way bank-side budget table was measured again on the bank of
+  bf2d59e (`make bank-side WAYS=4`, `doc/budgets.rst`).
+- The interface states when a way counts as free, that invalidations and
+  flushes count in the cycle after they are taken, and which design maps
+  0x030.
 
 Both configurations build from one Makefile: `make ... WAYS=4` builds and
 checks the derivative (levels `mob_bank_w4` and `sendai_mob_w4`, build
@@ -105,26 +148,32 @@ folders and reports with the suffix `_w4`). Since release 1.1:
 
 Open and known weaknesses:
 
-- At four ways the banks stand 70.4 ps (SS) and 42.3 ps (FF) before the
-  top's mean on the extracted wires, about 15 ps further ahead than the tree
-  stage planned (55.4 and 26.5 ps); every budget group still keeps its
-  share. The cause was not traced. The ECO's balance step for the bank clock
-  pins ignores this offset.
-- One control mutant of the derivative's top survives (19 of 20 caught, the
-  bar is 14): the APB reset synchronizer's second stage stuck at 1, which no
-  legal port sequence shows, because the APB logic clears itself within the
-  minimum reset length. At four ways the random traffic refuses fewer records
-  for full sets than at three (1,884 against 2,660 in `test=random`), since
-  its hot sets are not scaled with `WAYS`.
-- A second ECO round on freshly extracted wires was tried and dropped: on
-  the three-way top its detailed route stopped with DRT-1231 and, after the
-  named net's wires were destroyed, stayed at 83 router violations.
+- The ECO level misses its own goal on rerouted nets: 9,677 against 1,800.
+  Each of the ECO's two detailed routes reroutes the existing nets around
+  the new cells, and a route of the changed nets alone, spliced into the
+  released wiring, was not tried. The level is `SIGNOFF OPEN`.
+- The ECO's hold margin is +7.0 ps at FF (released top +10.2 ps), and the
+  replies group's setup on the top's side fell from +64.5 to +25.2 ps. The
+  cause was not traced. The new full-set logic reads the banks' accept
+  nets.
+- The ECO bench does not simulate CNT_FULL's wrap at 2^32 (about 1.4 x 10^9
+  cycles) and says so in a note. The released bench's model still counts
+  invalidations and flushes in the cycle they are taken, and passes only
+  through the two-cycle allowance of its counter reads. The ECO bench's
+  model follows the interface.
+- The reset release check bounds each domain's reset from below (four
+  edges), so a release one stage shorter than the RTL's would still pass.
+- At four ways the banks stand about 15 ps further ahead of the top's mean
+  than the tree stage planned (traced, fix not built); every budget group
+  still keeps its share.
+- A second ECO round on freshly extracted wires was tried in 1.2 and
+  dropped.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF. The DRC deck samples windows.
 - Points for chip integration are listed in `doc/integration.rst`.
 
-No `tool:` row stands, and `signoff/pending` is empty: the sign-off command
-served every level.
+No `tool:` row stands: the sign-off command served every level.
+`signoff/pending` holds only the ECO's rerouted-net goal.
 
 ## Tools
 
@@ -140,21 +189,27 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, `signoff run --only lock,design,bench` at both levels of the
-four-way derivative and its four-state reset simulation, the bank's flow
+four-way derivative and its four-state reset simulation, `signoff run
+--only lock,design,bench` for functional ECO 1 on the patched copies
+(`make eco1-sources`), the bank's flow
 through placement with its placement and floorplan checks, the top's flow through placement (from the placed bank's views) with
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-Rehearsals on clean clones with an empty HOME and CI=true passed on
-b417ce7 in 17 minutes 25 seconds (1,045 s) with nothing beside it, and on
-5f4667d in 20 minutes 31 seconds (1,231 s) beside the release build.
+A rehearsal on a clean clone of af0c283 with an empty HOME and CI=true
+passed in 17 minutes 58 seconds (1,078 s), beside the release 1.3 build.
+Earlier ones passed on b417ce7 (1,045 s) and 5f4667d (1,231 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the scan shift simulation, the reset
 simulation, flat timing (`make flat-timing`), the bank clock spread on the
 extracted top (`make bank-clock-spread`), the floorplan checks on the routed
 databases (`make check-final`) and the target check (`make check-targets`).
-`make signoff WAYS=4` does the same for the derivative. From a clean
+With `WAYS` = 3 it then makes functional ECO 1 (`make eco1`), runs the
+sign-off command on `sendai_mob_eco1` and the same scripts on the ECO's
+results (`make eco1-checks`); `make eco1-handoff` writes and reads back the
+ECO top's views. `make signoff WAYS=4` does the same for the derivative,
+which has no ECO. From a clean
 checkout of c9b23bb the three-way run took 1 hour 30 minutes (5,400 s) on
 this machine. For release 1.2 the two ran side by side from one clean
 checkout, beside other builds: 7,074 s for three ways and 8,952 s for four
@@ -168,7 +223,43 @@ pictures from the final databases.
 
 ## Release
 
-Release 1.2 is commit 5f4667d (tag `v1.2`). Its builds are recorded in
+Release 1.3 is tag `v1.3`. Its build ran on one clean clone with an empty
+build folder and the locked limits beside it
+(`runs/sendai_mob_release_1_3.rst`). The clone was brought forward between
+runs as the ECO was fixed, and the stages are keyed by their inputs'
+content, so each result below names the commit that it ran at. The commits
+after b38e269 change only the README, `doc/`, `runs/` and the ECO level's
+`runs/signoff.csv` rows.
+
+| run | commit | result | time |
+|---|---|---|---|
+| `make bank-views top-eco` (released levels to GDS) | 87d31b1 | built | 62 min |
+| `make signoff`, released levels and their scripts | eafcaed | `SIGNOFF PASS` for `mob_bank` and `sendai_mob`; scan shift, reset, flat timing, bank clock spread, floorplan and target checks pass. Its ECO part started with the Makefile of eafcaed and was stopped by hand | 1,569 s |
+| `make eco1` (ECO stage) | 68164cc | built; every route ended with 0 violations | 1,493 s |
+| `make eco1-frozen`, `signoff run signoff/sendai_mob_eco1.toml --record` | b38e269 | `SIGNOFF OPEN`: 30 checks pass, the goal `nets_rerouted` is open | 829 s |
+| `make eco1-checks` | b38e269 | scan shift (54 chains), reset, flat timing, bank clock spread, floorplan and target checks pass | 302 s |
+| `make eco1-handoff` / `make eco1-handoff-fault` | b38e269 | 15 views read back / every damaged view fails | 62 s / 21 s |
+| `signoff run signoff/mob_bank.toml --release` | 1dccfaf | `SIGNOFF PASS` | 362 s |
+| `signoff run signoff/sendai_mob.toml --release` | 1dccfaf | `SIGNOFF PASS` | 971 s |
+| `signoff run signoff/sendai_mob_eco1.toml --release` | b38e269 | `SIGNOFF FAIL` on the open goal `nets_rerouted` alone: 31 checks pass, `record` included, and `--release` admits nothing open | 1,034 s |
+| `--only function` at `mob_bank_w4` and `sendai_mob_w4` (working build of the 1.2 layouts) | 1dccfaf | bench, coverage, mutants and gate simulation pass | about 15 min |
+
+The released levels' `make signoff` runs judged the bench of eafcaed; their
+`--release` runs judged the bench of this release. The figures of the ECO
+against the released top:
+
+| figure | released top (1.2, and 1.3 rebuilt) | ECO 1 |
+|---|---|---|
+| worst setup / hold | +25.0 / +10.2 ps | +23.4 / +7.0 ps |
+| clock slew at TT | 39.5 ps | 43.0 ps |
+| bank clock pins apart, SS / TT / FF | 7.6 / 4.1 / 5.8 ps | 7.4 / 4.8 / 5.6 ps |
+| flat timing, least top-side margin | scan_in hold +17.4 ps | scan_in hold +17.6 ps |
+| placed cells | 14,083 | 14,442 |
+| power at the workload, TT | 142.5 mW | 142.6 mW |
+| IR drop, top / together | 1.41% / 1.68% | 1.41% / 1.68% |
+| clk scan chains | 265 and 266 flops | 273 and 274 flops |
+
+Release 1.2 is commit 5f4667d (tag `v1.2`), and it stays buildable. Its builds are recorded in
 `runs/sendai_mob_release_1_2.rst`. The commits after it change only the
 README, `doc/` and `runs/`, including the derivative bank's rows of
 `runs/signoff.csv`, which `signoff run --record` renewed from the same
