@@ -196,8 +196,9 @@ through placement with its placement and floorplan checks, the top's flow throug
 its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
-A rehearsal on a clean clone of af0c283 with an empty HOME and CI=true
-passed in 17 minutes 58 seconds (1,078 s), beside the release 1.3 build.
+Rehearsals on clean clones with an empty HOME and CI=true passed on
+518e63e (tag `v1.3`) in 15 minutes 58 seconds (958 s), and on af0c283 in
+1,078 s beside the release 1.3 build.
 Earlier ones passed on b417ce7 (1,045 s) and 5f4667d (1,231 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
