@@ -240,10 +240,12 @@ are those of *SENDAI-MOB interface*, section *Resets*.
 =========== ======= ============ ===============================================
 port        clock   minimum low  while the reset is low
 =========== ======= ============ ===============================================
-``rst_n``   clk     40 ns        ``ld_ready``, ``l2_ready`` and ``ret_ready``
-                                 are low from the assertion, no transfer is
-                                 taken, nothing owed is answered, and an APB
-                                 access completes with PSLVERR
+``rst_n``   clk     40 ns        ``ld_ready``, ``l2_ready``, ``ret_ready``
+                                 and every valid output are low from the
+                                 assertion, no transfer is taken, nothing owed
+                                 is answered, and an APB access completes with
+                                 PSLVERR, except one begun just after
+                                 ``presetn`` rises (interface, *Resets*)
 ``presetn`` pclk    60 ns        ``apb_pready`` is low and the access in flight
                                  is abandoned, while the core ports carry on
 =========== ======= ============ ===============================================
@@ -251,8 +253,8 @@ port        clock   minimum low  while the reset is low
 * After ``rst_n`` rises the three ready outputs rise together within eight
   ``clk`` cycles (six by design), and a transfer in their first high cycle is
   taken normally.
-* After ``presetn`` rises an access may begin in the first ``pclk`` cycle in
-  which ``presetn`` is sampled high.
+* ``apb_psel`` may first be high at the ``pclk`` rising edge after the first
+  one at which ``presetn`` is high.
 * The flush port has no ready. The core must not present a flush while
   ``ld_ready`` is low.
 * Each bank gets the top's core-domain reset as a synchronous, active-high

@@ -209,8 +209,9 @@ Records and invalidations of one line meet as follows.
 order                                 outcome
 ===================================== ========================================
 record in cycle ``t``, invalidation   marked
-in cycle ``t`` or later, entry still
-valid at the invalidation's cycle 2
+in cycle ``t`` or later, entry valid
+before and after the invalidation's
+cycle 2
 record and invalidation both in       marked, through the same-cycle compare
 cycle ``t``
 invalidation in cycle ``t``, record   not marked; the neighbour rules make
@@ -336,8 +337,8 @@ taken in one ``clk`` cycle during the access. Counters count events of the
 cycles in which COUNT_EN is 1, wrap at 2^32 and clear only on ``rst_n``.
 Events are counted in the cycle in which they are decided: records at the
 reply, invalidations and flushes in the cycle after they are taken, marks and
-parity errors at the lookup, replays at the L1D request, squashes at the
-result. COUNT_EN of that cycle decides whether an event counts. An
+parity errors in cycle 4 of the invalidation, replays when the L1D request
+is taken, squashes at the result. COUNT_EN of that cycle decides whether an event counts. An
 invalidation taken in the last cycle before COUNT_EN falls to 0 is therefore
 not counted, while a record replied to in that cycle is.
 
@@ -356,15 +357,19 @@ port has no ready, so the core presents no flush while ``ld_ready`` is low.
    Every core-domain register returns to its reset value: all bank entries
    and conflict bits clear, CTRL returns to 0x7, counters to 0, the expected
    epoch to 0, and the replay unit to idle. Replies, responses and replay
-   results owed for transfers taken before the reset are not given. An APB
-   access begun while ``rst_n`` is low completes with PSLVERR and no effect.
+   results owed for transfers taken before the reset are not given, and
+   every valid output (``ld_reply_valid``, ``ret_resp_valid``,
+   ``ret_replay_valid``, ``l1d_req_valid``) is low from the cycle in which
+   ``rst_n`` asserts. An APB access begun while ``rst_n`` is low completes
+   with PSLVERR and no effect, except just after ``presetn`` rises (below).
    One in flight when ``rst_n`` asserts completes with PSLVERR, or with OKAY
    where its core side had finished within three ``pclk`` periods of the
    assertion; the reset undoes its effect either way. One begun within 40 ns after
    ``rst_n`` rises may complete either way. The APB side is not reset.
 ``presetn`` alone
-   The APB side returns to idle and an access in flight is abandoned. It may
-   or may not have taken effect in the core domain, never in part. CTRL and
+   The APB side returns to idle and an access in flight is abandoned.
+   Whether it takes effect in the core domain is settled before ``presetn``
+   rises, and it never takes effect in part. CTRL and
    the counters keep their values, and the core ports carry on.
 
 Minimum lengths, derived in the plan:
@@ -384,9 +389,12 @@ presetn  60 ns                      four ``pclk`` periods for the synchronizer
 
 After ``rst_n`` rises, ``ld_ready``, ``l2_ready`` and ``ret_ready`` rise
 together, at most eight ``clk`` cycles later; a transfer in the first cycle in
-which they are high is taken normally. After ``presetn`` rises, the first
-access may begin in the first ``pclk`` cycle after ``presetn`` is sampled
-high. Read data is 0 when ``apb_pslverr`` is 1.
+which they are high is taken normally. ``apb_psel`` may first be high at the
+``pclk`` rising edge after the first one at which ``presetn`` is high. An
+access begun within 60 ns after ``presetn`` rises while ``rst_n`` is low is
+judged once the APB side has left reset. If ``rst_n`` rises within 40 ns of
+the access's start, it may complete either way: OKAY with its effect, or
+PSLVERR with none. Read data is 0 when ``apb_pslverr`` is 1.
 
 Rules for the neighbours
 ------------------------
@@ -407,11 +415,14 @@ stimulus keeps them.
    group that it presented with the old epoch is cancelled. The next group of
    the new epoch begins at the load to retire next: the marked load after a
    stop at ``k`` > 0, and after a replay (stop at slot 0) the load after the
-   replayed one once ``ret_replay_valid`` shows a match. A group presented
-   while ``ret_ready`` is low stays on the pins until it is taken.
+   replayed one once ``ret_replay_valid`` shows a match. After a stop at
+   ``k`` > 0 the core may present that group in the cycle of the response. A
+   group presented while ``ret_ready`` is low stays on the pins until it is
+   taken.
 5. After a squash the core sends a flush from the squashed load before it
-   presents retirement again. A flush never covers a load of a retirement group
-   in flight.
+   presents retirement again. A flush never covers a load of a group taken
+   with the current epoch and not yet answered. A group of the old epoch, held
+   on the pins or taken, is cancelled, and a flush may cover its loads.
 6. When an older load's replay result arrives, the core sets ``ret_recheck``
    for every younger load that completed without a record, until that load
    retires.
