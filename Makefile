@@ -75,6 +75,15 @@ check-faults: bank-check top-floorplan-check
 	! $(MAKE) --no-print-directory bank-check-placed BANK_CHECK_ODB=$(abspath $(FAULTS))/mob_bank.odb \
 	  BANK_CHECK_MODES='func $(FAULTS)/mob_bank.func.sdc' > $(FAULTS)/placed.log 2>&1
 	grep -q "parity_err" $(FAULTS)/placed.log
+	mkdir -p $(FAULTS)/shift
+	cp constraints/mob_bank.budgets.tcl $(FAULTS)/shift/mob_bank.budgets.tcl
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 1 [get_ports test_mode]/' \
+	  constraints/mob_bank.shift.sdc > $(FAULTS)/shift/mob_bank.shift.sdc
+	grep -qx "set_case_analysis 1 \[get_ports test_mode\]" $(FAULTS)/shift/mob_bank.shift.sdc
+	! $(MAKE) --no-print-directory bank-check-placed \
+	  BANK_CHECK_MODES='func constraints/mob_bank.func.sdc shift $(FAULTS)/shift/mob_bank.shift.sdc' \
+	  > $(FAULTS)/placed_shift.log 2>&1
+	grep -q "FAIL shift: .* register clock pins have no rising clock edge" $(FAULTS)/placed_shift.log
 	! $(MAKE) --no-print-directory bank-check-floorplan BANK_CHECK_ODB=$(abspath $(FAULTS))/mob_bank.odb \
 	  > $(FAULTS)/floorplan.log 2>&1
 	grep -q "FAIL" $(FAULTS)/floorplan.log

@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SHIFT MODE
-# Shift mode holds both test controls at 1: every clock gate is open and
-# every scan flop takes SI.
-set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes SI. test_mode is 1 on the tester but stays free here:
+# an ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
+# leave every gated register and SRAM untimed. Both its values are timed.
 set_case_analysis 1 [get_ports scan_en]
 
 # ON-CHIP VARIATION

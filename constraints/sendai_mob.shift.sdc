@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # TEST CONTROLS
-# Shift holds test_mode and scan_en at 1 and both resets released, which
-# bypasses the reset synchronizers and opens every clock gate.
-set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en at 1 and both resets released. test_mode is 1 on the
+# tester but stays free here: an ICG whose SE is held at 1 passes no rising
+# edge in OpenSTA, which would leave every gated register untimed. Both its
+# values are timed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
@@ -54,6 +55,10 @@ set_input_delay {*}$apb_outside -max $scan_budget [get_ports {scan_in[53]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[53]}]
 set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[53]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[53]}]
+
+# test_mode is static on the tester. Left free, it takes the scan budget.
+set_input_delay {*}$core_outside -max $scan_budget [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
 # FUNCTIONAL PORTS
 # The other ports are held by the tester during shift. They take the same

@@ -301,7 +301,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# Bank ports that the SDC holds at a constant, noted before test_mode is freed
+# Bank ports that the SDC holds at a constant
 set held_ports [dict create]
 foreach bank $banks {
   foreach pin [get_pins [escaped $bank]/*] {
@@ -315,21 +315,11 @@ foreach bank $banks {
   }
 }
 
-# In shift the SDC holds test_mode at 1, which holds every ICG's SE at 1. The
-# ASAP7 ICG model then offers only a falling GCLK edge, and OpenSTA leaves the
-# gated registers untimed. test_mode is freed here instead, so that both of
-# its values are timed, which includes shift.
-if {$::env(FLAT_MODE) eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  line "test_mode freed from its case analysis, so the gated registers are timed."
-}
-
 # CLOCK ARRIVAL
 # Latency at each register's clock pin, midway between early and late, kept
 # by owner (the top or one bank) and clock. A clock pin that misses either
-# edge leaves its register untimed. In shift this happens behind every ICG,
-# whose SE is held at 1: the Liberty arc that is then active has a falling
-# output edge only.
+# edge leaves its register untimed, as behind a clock gate whose SE is held
+# at 1, where OpenSTA passes a falling edge only.
 set clock_pins [dict create]
 set latency [dict create]
 set spread [dict create]
@@ -692,8 +682,8 @@ foreach bank $banks {
               set path [$iterator next]
               set tag [$path tag]
 
-              # An arrival from an unclocked start, such as test_mode freed
-              # in shift, has no clock edge to count from. It is listed only.
+              # An arrival from an unclocked start has no clock edge to count
+              # from. It is listed only.
               if {[regexp {^\S+ \S+ [v^](?:max|min) unclocked } $tag]} {
                 dict set unclocked_ports $port $bank 1
                 continue

@@ -380,8 +380,11 @@ def sdc_settings(path):
     clocks = re.findall(r"create_clock\b.*\[get_ports\s+\{?(\w+)\}?\]", text)
     held = {port: value for value, port in
             re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", text)}
-    if not clocks or held.get("scan_en") != "1" or held.get("test_mode") != "1":
-        raise CheckError("%s gives no clock, or not scan_en and test_mode at 1" % path)
+    if not clocks or held.get("scan_en") != "1" or held.get("test_mode", "1") != "1":
+        raise CheckError("%s gives no clock, or not scan_en at 1, or test_mode at 0" % path)
+
+    # The shift SDC leaves test_mode free for timing. The tester holds it at 1.
+    held["test_mode"] = "1"
     return clocks, held
 
 

@@ -53,17 +53,32 @@ foreach {mode sdc} $::env(CHECK_MODES) {
     fail "$mode: $query matches nothing"
   }
 
-  # An ICG whose SE is held at 1 passes no clock edge in OpenSTA, so shift
-  # mode would show every gated register as unclocked. Endpoints are judged
-  # in the functional mode, which times the shift paths too (scan_en free).
-  if {$mode eq "func"} {
-    sta::redirect_string_begin
-    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
-      -no_output_delay -multiple_clock -loops -generated_clocks
-    set report [string trim [sta::redirect_string_end]]
-    if {$report ne ""} {
-      fail "$mode: check_setup is not clean:\n$report"
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+    -no_output_delay -multiple_clock -loops -generated_clocks
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    fail "$mode: check_setup is not clean:\n$report"
+  }
+
+  # Register and SRAM clock pins need a rising edge in every mode. Behind a
+  # clock gate whose SE or ENA is held at 1, OpenSTA passes a falling edge only.
+  set edgeless {}
+  set clock_pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend clock_pins {*}[::unchecked_get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock==1"]
     }
+  }
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength [get_property $pin clocks]]
+        || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend edgeless [get_full_name $pin]
+    }
+  }
+  if {[llength $edgeless]} {
+    fail "$mode: [llength $edgeless] register clock pins have no rising clock edge, such as [lindex $edgeless 0]"
   }
 }
 
