@@ -289,7 +289,12 @@ port          use
 
 In ``shift`` both clock ports carry the 100 MHz scan clock, ``scan_en`` and
 ``test_mode`` are 1, and both resets are held released. The tester drives and
-samples every port at 40% of the scan period (4 ns each way). In functional use
+samples every port at 40% of the scan period (4 ns each way). The ``shift``
+SDCs of both levels, and those of the hand-off, hold ``scan_en`` and the
+resets but leave ``test_mode`` free, so that both of its values are timed.
+With ``test_mode`` held at 1, OpenSTA passes no rising edge through the clock
+gates, and every gated register and SRAM goes untimed. A chip-level shift
+analysis should leave it free as well. In functional use
 the scan ports of the clk chains carry the south-edge budget of 555 ps, and
 those of chain 53 the APB budget of 4 ns. Every chain of both
 levels shifts in the scan shift simulation on the placed netlists

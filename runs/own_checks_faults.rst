@@ -39,6 +39,19 @@ commit)::
 
 Every check passes on the undamaged databases in the same run.
 
+A second damaged copy of the bank's ``shift`` SDC holds ``test_mode`` at 1,
+as both shift SDCs did up to c8f0c5c. The placed-design check then finds the
+registers and SRAMs behind the clock gates without a rising edge. On the
+placed bank of c8f0c5c (run by hand with the check of 41a11cb)::
+
+   FAIL shift: check_setup is not clean:
+   Warning: There are 768 unconstrained endpoints.
+   FAIL shift: 777 register clock pins have no rising clock edge, such as g_way[0].u_sram/u_macro/rclk
+
+With the committed shift SDC the same run printed ``check_placed: clean, 3
+macros, modes func shift``. Before 41a11cb the check ran ``check_setup`` in
+``func`` only and passed on both SDCs.
+
 Checks added with the first full pass
 -------------------------------------
 
