@@ -64,14 +64,14 @@ sendai_mob_eco1,cell_area_um2,1811.74
 sendai_mob_eco1,core_area_um2,76276.4
 sendai_mob_eco1,die_area_um2,77618
 sendai_mob_eco1,excepted_endpoints,156
-sendai_mob_eco1,exceptions,14
+sendai_mob_eco1,exceptions,13
 sendai_mob_eco1,hold_slack_ns,0.007012
 sendai_mob_eco1,max_delays_ns,11.111
 sendai_mob_eco1,period_ns,1.111
 sendai_mob_eco1,power_mw,142.561
 sendai_mob_eco1,setup_slack_ns,0.023445
 sendai_mob_eco1,synth_cells,11904
-sendai_mob_eco1,timed_endpoints,9964
+sendai_mob_eco1,timed_endpoints,9985
 sendai_mob_eco1,wire_length_um,335354
 sendai_mob_w4,bench_cycles,1934
 sendai_mob_w4,bench_invalidations_per_kcycle,1000
