@@ -126,7 +126,8 @@ test and scan          ``test_mode``, ``scan_en``, ``scan_in``,       8         
 ====================== ============================================== ============ =============
 
 Output widths are at ``WAYS`` = 3. In ``shift`` the bank's SDC holds
-``test_mode`` and ``scan_en`` at 1, so their budget is timed in ``func`` only.
+``scan_en`` at 1, so its budget is timed in ``func`` only. ``test_mode`` is
+free in both modes.
 
 The bank's side
 ---------------

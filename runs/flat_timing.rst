@@ -44,8 +44,10 @@ In ``shift`` the first version of the script found 771 register clock pins
 of each bank and 437 of the top with no rising edge. The shift SDC holds
 ``test_mode`` at 1, which holds every ICG's SE at 1, and the ASAP7 ICG model
 then offers only a falling GCLK edge, so OpenSTA leaves every gated register
-untimed. The script now frees ``test_mode`` from its case analysis in
-``shift``, which times both of its values.
+untimed. The script then freed ``test_mode`` from its case analysis in
+``shift``. Since 41a11cb the shift SDCs leave it free themselves, and the
+script reads them as they are (run record *Shift constraints and
+test_mode*).
 
 Not covered: coupling between the top's wires over the banks and the banks'
 own nets (each SPEF has grounded capacitance only), and the typical corner.

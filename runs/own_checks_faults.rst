@@ -50,7 +50,10 @@ placed bank of c8f0c5c (run by hand with the check of 41a11cb)::
 
 With the committed shift SDC the same run printed ``check_placed: clean, 3
 macros, modes func shift``. Before 41a11cb the check ran ``check_setup`` in
-``func`` only and passed on both SDCs.
+``func`` only and passed on both SDCs. The flat-timing script, given the old
+shift SDCs of both levels by hand on the routed layouts of c8f0c5c, failed
+with 771 register clock pins without an edge in each bank and 437 in the
+top (run record *Shift constraints and test_mode*).
 
 Checks added with the first full pass
 -------------------------------------

@@ -68,9 +68,12 @@ top, WAYS 4, HB for hold 351723f routed, ECO  +27.7    0        +7.2      0     
 top, WAYS 3, HB for hold 351723f routed, ECO  +25.0    0        +10.2     0        0       1,771 um2 cells; IR 1.41%; PASS
 release 1.2, WAYS 3      5f4667d routed, ECO  +25.0    0        +10.2     0        0       clean checkout; PASS, --release
 release 1.2, WAYS 4      5f4667d routed, ECO  +27.7    0        +7.2      0        0       clean checkout; PASS, --release
-release 1.3, released   87d31b1 routed, ECO  +25.0    0        +10.2     0        0       clean build; PASS, --release PASS
-ECO 1, first build      4072541 routed, ECO1 +24.3    0        +10.0     0        0       chains 51, 52 odd; goal missed; FAIL
-ECO 1, release          68164cc routed, ECO1 +23.4    0        +7.0      0        0       1,812 um2 cells; OPEN (nets_rerouted)
+release 1.3, released    87d31b1 routed, ECO  +25.0    0        +10.2     0        0       clean build; PASS, --release PASS
+ECO 1, first build       4072541 routed, ECO1 +24.3    0        +10.0     0        0       chains 51, 52 odd; goal missed; FAIL
+ECO 1, release           68164cc routed, ECO1 +23.4    0        +7.0      0        0       1,812 um2 cells; OPEN (nets_rerouted)
+shift SDCs, WAYS 3       e6ec361 routed, ECO  +25.0    0        +10.2     0        0       test_mode free; clean clone; PASS
+shift SDCs, WAYS 4       820e231 routed, ECO  +27.7    0        +7.2      0        0       test_mode free; clean clone; PASS
+shift SDCs, ECO 1        e6ec361 routed, ECO1 +23.4    0        +7.0      0        0       test_mode free; OPEN (nets_rerouted)
 ======================== ======= ============ ======== ======== ========= ======== ======= ==================================
 
 The stand-in run used an 80 x 60 um bank abstract whose arcs sat exactly on
@@ -81,7 +84,8 @@ CI: ``.ci/run`` on a clean clone of 9d0efd6, with an empty HOME and
 ``CI=true``, passed in 1,141 s beside a layout build, with the derivative's
 lock, design, bench and reset simulation added (73db9ba: 1,254 s; c9b23bb:
 1,157 s; cd3c9ff alone: 1,028 s; 6a3674a: 1,114 s; 9014cbd: 1,105 s;
-bf7fe9b: 925 s). Every check that
+bf7fe9b: 925 s; 820e231: 2,786 s beside the sign-off runs of both
+configurations and an ECO build). Every check that
 ``make ci`` ran before still runs.
 
 Records
@@ -122,6 +126,8 @@ Records
   changes that closed its top.
 * ``sendai_mob_release_1_2.rst``: release 1.2 from a clean checkout, both
   configurations.
+* ``shift_test_mode.rst``: the shift SDCs with ``test_mode`` free, the
+  checks that now see it, and every level signed off again.
 
 Release 1.2
 -----------

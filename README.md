@@ -16,37 +16,39 @@ value-replay unit, the flush and an APB4 register port.
 Release 1.3 (tag `v1.3`) adds functional ECO 1 to the released three-way
 design: the read-only counter CNT_FULL at 0x030, made as a change on the
 released routed top and signed off as its own level `sendai_mob_eco1`
-(`runs/sendai_mob_eco1.rst`). The released levels `mob_bank` and
-`sendai_mob` are **signed off** (`SIGNOFF PASS`, also with `--release`).
-The ECO level is **not signed off**: every check of the specification
-passes, with its frozen table, but the project's own goal on rerouted nets
-(9,677 against the plan's 1,800) is missed and stands in `signoff/pending`,
-so the level gives `SIGNOFF OPEN` and its `--release` run fails. The
-four-way derivative (`WAYS` = 4, levels `mob_bank_w4` and `sendai_mob_w4`)
-stays as released in 1.2 (tag `v1.2`, 5f4667d); its function checks pass
-again with this release's bench. The ECO's routed top, with its new cells in
-red, is `runs/sendai_mob_eco1_routed.png`, and the derivative's
-`runs/sendai_mob_w4_routed.png`. Releases 1.2, 1.1 and 1.0 are described
-under Release.
+(`runs/sendai_mob_eco1.rst`). Since then the shift SDCs leave `test_mode`
+free, so that every gated register and SRAM is timed in `shift`, and every
+level was signed off again from `make signoff` at both configurations on
+one clean clone (`runs/shift_test_mode.rst`). The levels `mob_bank`,
+`sendai_mob`, `mob_bank_w4` and `sendai_mob_w4` are **signed off**
+(`SIGNOFF PASS`). The ECO level is **not signed off**: every check of the
+specification passes, with its frozen table, but the project's own goal on
+rerouted nets (9,677 against the plan's 1,800) is missed and stands in
+`signoff/pending`, so the level gives `SIGNOFF OPEN`. The ECO's routed top,
+with its new cells in red, is `runs/sendai_mob_eco1_routed.png`, and the
+derivative's `runs/sendai_mob_w4_routed.png`. Releases 1.3, 1.2, 1.1 and
+1.0 are described under Release.
 
 ## Targets and measured results
 
 Slack and power figures rest on the SRAM's typical-only timing and power
-model, so they are estimates. The three-way and four-way columns are from
-the release build of 5f4667d (`make signoff`, and `make signoff WAYS=4` for
-the derivative), whose sign-off figures equal those that the working builds
-wrote with `signoff run --record` into `runs/signoff.csv` (working builds
-with the same stage inputs: both banks rebuilt at bf2d59e, both tops' ECO at
-351723f). The three-way levels were built again for release 1.3 from an
-empty folder and gave the same figures. The ECO column is from the release
-1.3 build (ECO stage at 68164cc, sign-off with `--record` at b38e269), on
-the released bank.
+model, so they are estimates. Every column is from one clean clone of this
+repository with an empty build folder: the layout stages were built at
+c8f0c5c, whose layout inputs equal those of release 1.3, and `make signoff`
+ran at e6ec361 (three ways and the ECO) and `make signoff WAYS=4` at
+820e231 (four ways), with the shift SDCs that leave `test_mode` free. Each
+level's sign-off figures equal those in `runs/signoff.csv`, whose
+exception and endpoint counts were renewed for the new shift SDCs with
+`signoff run --only exceptions,constrained,sdc,slack --record`
+(`runs/shift_test_mode.rst`). The three-way and four-way layouts equal those
+of releases 1.3 and 1.2 (same slack, cells and power), and the ECO column is
+functional ECO 1 rebuilt on the released bank.
 
 | target | specification | three ways, 24 SRAMs | four ways, 32 SRAMs | ECO 1, three ways | run |
 |---|---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, extracted | 1.111 ns, no setup or hold miss | bank: setup +8.6 ps, hold +10.6 ps; top: setup +25.0 ps, hold +10.2 ps (FF) | bank: setup +8.5 ps, hold +13.8 ps; top: setup +27.7 ps, hold +7.2 ps (FF) | bank as released; top: setup +23.4 ps, hold +7.0 ps (FF, func and shift) | both levels' sign-off runs |
-| scan shift at 100 MHz | no miss | passes at both levels | passes at both levels | passes | as above |
-| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_out hold +23.8 ps, replies setup +42.8 ps); inside every bank +9.4 ps setup, +14.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.6 ps, replies setup +25.2 ps); inside every bank +15.5 ps setup, +11.3 ps hold | `make flat-timing` in `make signoff` |
+| scan shift at 100 MHz | no miss | passes at both levels, every gated register and SRAM timed (`test_mode` free) | passes at both levels, as for three ways | passes, as for three ways | as above |
+| flat timing across both levels | one set of bank budgets holds in all eight placed banks | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.4 ps, replies setup +64.5 ps); inside every bank +15.5 ps setup, +11.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_out hold +30.6 ps, replies setup +42.8 ps); inside every bank +9.4 ps setup, +14.3 ps hold | passes in both modes at both corners; every group within its budget on the top's side (least: scan_in hold +17.6 ps, replies setup +25.2 ps); inside every bank +15.5 ps setup, +11.3 ps hold | `make flat-timing` in `make signoff` |
 | bank clock pins on the extracted top (project target) | within 10 ps of each other at SS and FF | 7.6 / 4.1 / 5.8 ps (SS / TT / FF); 26.6 ps at SS in 1.1 | 5.0 / 4.1 / 3.6 ps | 7.4 / 4.8 / 5.6 ps | `make bank-clock-spread` in `make signoff` |
 | record throughput | 3,000 per kcycle | 3,000 | 3,000 | 3,000 | `signoff run` bench, both levels |
 | invalidation throughput | 1,000 per kcycle | 1,000 | 1,000 | 1,000 | as above |
@@ -83,6 +85,27 @@ levels to GDS with its floorplan, pin, power-grid, scan, clock-tree, routing
 and ECO scripts, and the hand-off: views (`make handoff`), bank port budgets
 (`doc/budgets.rst`), generated pin tables (`doc/pins_*.csv`,
 `make pin-order`) and integration notes (`doc/integration.rst`).
+
+Since release 1.3:
+
+- The shift SDCs of both levels held `test_mode` at 1. With SE held at 1,
+  OpenSTA passes no rising edge through the clock gates, so a shift
+  analysis with those SDCs, such as one that chip integration runs with the
+  handed-off SDC, left every gated register and SRAM untimed. The shift
+  SDCs now leave `test_mode` free, so that both of its values are timed,
+  and the hand-off writes them so. The placed-design check in CI runs in
+  both modes and requires a rising edge at every register and SRAM clock
+  pin, and fails on the old SDC (`make check-faults`). The sign-off command
+  had timed those registers in its own shift runs, so no hold figure moved,
+  and shift setup moved only on paths that start at `test_mode`. The
+  exception and endpoint counts moved, and `runs/signoff.csv` was renewed.
+  Every level was signed off again (run record *Shift constraints and
+  test_mode*).
+- The interface and integration notes now state how an APB access begun
+  just after `presetn` rises is judged while `rst_n` is low, that every
+  valid output is low from a core reset's assertion, the counting cycles of
+  marks, parity errors and replays, which flushes may cover a cancelled
+  old-epoch group, and when the next group may follow a stop.
 
 Since release 1.2 (functional ECO 1 and the review of 1.2):
 
@@ -170,6 +193,9 @@ Open and known weaknesses:
   dropped.
 - Flat timing lacks the typical corner and crosstalk, and the kit has one RC
   corner, so each level has one SPEF. The DRC deck samples windows.
+- The placed-design check in CI reads the bank's SDCs only. The top's
+  shift SDC is held to the same rule (a rising edge at every register clock
+  pin) by the flat-timing run of `make signoff`, outside CI.
 - Points for chip integration are listed in `doc/integration.rst`.
 
 No `tool:` row stands: the sign-off command served every level.
@@ -197,8 +223,9 @@ its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
 Rehearsals on clean clones with an empty HOME and CI=true passed on
-518e63e (tag `v1.3`) in 15 minutes 58 seconds (958 s), and on af0c283 in
-1,078 s beside the release 1.3 build.
+820e231 in 2,786 s beside the sign-off runs of both configurations and an
+ECO build, on 518e63e (tag `v1.3`) in 15 minutes 58 seconds (958 s) with
+nothing beside it, and on af0c283 in 1,078 s beside the release 1.3 build.
 Earlier ones passed on b417ce7 (1,045 s) and 5f4667d (1,231 s).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
@@ -223,6 +250,25 @@ two. `make handoff` then writes the hand-off views to `build/handoff/`
 pictures from the final databases.
 
 ## Release
+
+After the shift SDC change every level was built and signed off again on
+one clean clone with an empty build folder and the locked limits beside it,
+at 8 threads for the bank and 10 for the top, the two configurations side
+by side (`runs/shift_test_mode.rst`). The layout stages were built at
+c8f0c5c. The stages are keyed by their inputs' content, and no layout input
+changed after c8f0c5c, so `make signoff` found every stage up to date. The
+first `make signoff` at 0eaeb61 failed `record` at both three-way levels
+(one exception fewer than `runs/signoff.csv`), and the rows were renewed
+before the runs below. `signoff run --release` was not run after the
+change, and no tag was made.
+
+| run | commit | result | time |
+|---|---|---|---|
+| `make bank-views top-eco` / `make bank-views top-eco WAYS=4`, side by side | c8f0c5c | built; sign-off figures as in releases 1.3 and 1.2 | 117 / 154 min |
+| `make eco1` (ECO stage) | 820e231 | built; sign-off figures as in release 1.3 | 3,684 s |
+| `make signoff WAYS=4` | 820e231 | `SIGNOFF PASS` for `mob_bank_w4` and `sendai_mob_w4`; scan shift, reset, flat timing, bank clock spread, floorplan and target checks pass | 4,219 s |
+| `make signoff` | e6ec361 | `SIGNOFF PASS` for `mob_bank` and `sendai_mob`, and every own script passes; then functional ECO 1: `SIGNOFF OPEN` for `sendai_mob_eco1` (31 checks pass, the goal `nets_rerouted` open at 9,677), and `make eco1-checks` passes. The make run ends with an error on the ECO's verdict | 4,352 s |
+| `make handoff` / `make handoff WAYS=4` / `make eco1-handoff`, each with its `-fault` run | e6ec361 | 15 views read back at each; every damaged view fails | 130 / 146 / 128 s |
 
 Release 1.3 is tag `v1.3`. Its build ran on one clean clone with an empty
 build folder and the locked limits beside it
