@@ -85,7 +85,7 @@ CI: ``.ci/run`` on a clean clone of 9d0efd6, with an empty HOME and
 lock, design, bench and reset simulation added (73db9ba: 1,254 s; c9b23bb:
 1,157 s; cd3c9ff alone: 1,028 s; 6a3674a: 1,114 s; 9014cbd: 1,105 s;
 bf7fe9b: 925 s; 820e231: 2,786 s beside the sign-off runs of both
-configurations and an ECO build). Every check that
+configurations and an ECO build; 5ee7ef7: 2,008 s alone). Every check that
 ``make ci`` ran before still runs.
 
 Records

@@ -124,4 +124,9 @@ at e6ec361 for both configurations and the ECO top (15 views read back at
 each, every damaged view fails), and their shift SDCs carry ``scan_en`` and
 the resets by case analysis and ``test_mode`` with its scan budget.
 
+One flat-timing figure differs from release 1.2. At four ways the least
+top-side hold margin is now ``scan_out`` +30.6 ps in both modes, where the
+1.2 build gave +23.8 ps in ``shift`` on layouts with the same sign-off
+figures. The cause was not traced.
+
 Not run: ``signoff run --release`` at any level, and no tag was made.

@@ -223,8 +223,9 @@ its floorplan check, `signoff run --early` on the placed bank and on the top's
 synthesized netlist, the four-state reset simulation, the scan shift
 simulation on the placed netlists, and each own check on a damaged input.
 Rehearsals on clean clones with an empty HOME and CI=true passed on
-820e231 in 2,786 s beside the sign-off runs of both configurations and an
-ECO build, on 518e63e (tag `v1.3`) in 15 minutes 58 seconds (958 s) with
+5ee7ef7 in 2,008 s with nothing beside it (the cause of the longer time
+than at 518e63e was not traced), on 820e231 in 2,786 s beside the sign-off
+runs of both configurations and an ECO build, on 518e63e (tag `v1.3`) in 15 minutes 58 seconds (958 s) with
 nothing beside it, and on af0c283 in 1,078 s beside the release 1.3 build.
 Earlier ones passed on b417ce7 (1,045 s) and 5f4667d (1,231 s).
 
